@@ -1,0 +1,11 @@
+// Test clock selection at a clock root
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk
+);
+
+  assign clk = sel ? clk1 : clk0;
+
+endmodule
