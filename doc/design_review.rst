@@ -1,0 +1,81 @@
+===========================
+Verbena-GBX design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only
+the requirements and the plan. Each fault below was shown with a failing case, and the plan
+was changed to the fix given. Rows R1 to R11 come from the first review and rows S1 to S3
+from a second review of the corrected plan. Runs are named as planned for the testbench.
+
+.. csv-table::
+   :header: "Id", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 5, 38, 8, 27, 22
+
+   "R1", "Writes reach the SRAM pins in their offer cycle, reads one cycle after issue. With one
+   counter for both, index i issued at t = i landed on the banks then offered to writers (in
+   cycle 4 both on banks 4, 6, 0 and 2).", "serious", "The schedule is defined at the SRAM pins, and
+   the reader issues each index one cycle ahead of its pin cycle.", "Assertion at every bank
+   that no cycle has a read and a write, in every run. The pipeline model of the bank schedule."
+   "R2", "C, CR and CA came from registers. After a calendar switch at the far end the 100G
+   frames kept the old C, and the demux sent blocks of a moved client to the wrong client until
+   software reacted.", "serious", "C, CR and CA of each 100G frame are those that port 2j
+   received in the matching frame, carried with the data.", "calendar: the 100G C flips on the
+   matching frame and every later block goes to the slot of the new calendar."
+   "R3", "The throughput window started at alignment, so the first word's latency (about 31
+   blocks) rounded the figure down to 3124 in a run under 50,000 cycles.", "minor", "Whole
+   64-cycle periods counted from the first output word after alignment.", "workload: the
+   throughput figure against its goal of 3125."
+   "R4", "A ring of 510 blocks is not a multiple of eight. At the wrap from 509 to 0 two staged
+   blocks needed one bank and a block waited nine cycles.", "minor", "48 rows (480 blocks), so
+   the bank pattern continues across the wrap.", "Assertion that no staged block waits more than
+   eight cycles, in workload and the skew runs, which cross the wrap."
+   "R5", "An outline of 155 x 200 um with four full-height SRAM columns gave about 25% top
+   utilization and a 34 x 32 um opening under C0 and C1, against 53% and 12 um channels.", "serious", "Six
+   columns of three macros (two under the keep-out), banks as facing pairs, die about 228 x 128
+   um.", "Floorplan check in CI on the first placed top. Outline recomputed from the first
+   synthesis."
+   "R6", "The core_clk boundary gave the whole period to the levels (0.4 ns partition, 0.6 ns
+   top). Both passed, and the flat path failed by about 95 ps once 60 ps of skew and clock
+   derate were counted.", "serious", "0.35 ns to the partition, 0.5 ns to the top, 0.15 ns held
+   back, port registers within 50 ps of the top flops.", "Flat timing script after the first
+   clock tree, with the worst boundary paths and the port register skew."
+   "R7", "The buffer hold was released from the reset pin. With rx_clk stopped the write pointer
+   jumped to its reset code on the first edge while the core sampled it, and stale words with
+   stale multiframe flags entered the store.", "serious", "Each side is held by its own reset
+   synchronizer and waits for the other side's hold and reset pointer.", "rx_reset (rx_clk
+   stopped, pulse under two rx cycles) and core_reset (rx clock stopped). No stale block reaches
+   an output."
+   "R8", "An APB write during core reset hung with pready low, then took effect after the reset,
+   or twice if the reset fell between commit and acknowledge.", "serious", "The bridge sees the
+   core reset through a synchronizer and ends each transfer with pslverr while it lasts.", "core_reset:
+   APB writes and reads during the reset and in its first cycle after."
+   "R9", "An APB reset during a slow partition read left the register file waiting, and the next
+   transfer received the stale answer (a write reported done and never made).", "serious", "A
+   request is served only while the synchronized request stays high, and the answer is dropped
+   when it falls. The same holds at every status port.", "apb_reset: APB reset during a status
+   read of a port in rx reset, then a read and a write with their own answers."
+   "R10", "The aligner saw a lock loss only through the overflow rule, so after a port lost and
+   regained lock output 1 could pair block i of port 2 with block i + 210 of port 3.", "serious", "port_locked
+   from each partition, synchronized onto core_clk, drops alignment when it falls.", "lock_loss:
+   port 3 loses and regains lock, valid falls and no mispaired word follows."
+   "R11", "A core reset returned OH_REPEAT to 1023 under an enabled locator, which could capture
+   a mix of bits and lose lock.", "minor", "Each port keeps its own copy of R, loaded only while
+   its synchronized port_enable is low. port_enable resets to 0.", "core_reset: ports are
+   disabled, relock once enabled and count no errors before that."
+   "S1", "The rebuild forwarded C, CR and CA under a new valid CRC before their own CRC could be
+   checked (at R = 1023 block 3 arrives about 26 us after block 1, against 614 ns of store), so
+   a bit error in C reached the demux as a valid calendar switch.", "serious", "The bits are
+   queued per received frame with the CRC result beside block 3, the reader waits for each
+   field, and a frame whose received frame failed its CRC is sent with its CRC-16 inverted.", "errors
+   (a CRC error on port 0 inverts the CRC of output 0's matching frame) and calendar."
+   "S2", "Asynchronously asserted resets drove synchronous-reset flops next to live logic. An
+   APB write as apb_rst_n fell could load the request high with some address bits low.", "serious", "Every
+   synchronous reset comes from two plain flops behind the reset synchronizer, which has four
+   stages, so its direct output (the buffer hold) releases only after the pointers have reset.", "rx_reset,
+   core_reset, apb_reset and the crossings check of sign-off on the netlist. The asynchronous
+   case cannot be simulated at RTL and rests on the structure."
+   "S3", "With no rx clock, the status acknowledge flop could power up at 1, so a status read
+   returned false data without an error, or hung.", "serious", "The register file raises
+   stat_req only after it sees the synchronized acknowledge low. The 256-cycle limit starts at
+   the access's arrival, covers that wait and ends with apb_pslverr.", "clock_stop, and the
+   gate-level runs from all-ones starts."

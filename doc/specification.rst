@@ -1,0 +1,796 @@
+=========================
+Verbena-GBX specification
+=========================
+
+Verbena-GBX is the receive gearbox that turns four 50G FlexE instances into two 100G
+instances for the FlexE demux. Each 50G instance comes from a separate 50GBASE-R PCS
+receiver, on the clock recovered by that receiver, as two 66b blocks per rx cycle. We find
+the overhead of every instance, align the four instances on their multiframe start, keep
+their data blocks in a shared block store and read all four out in lockstep. Instances 0 and
+1 form 100G instance 0 (output 0), and instances 2 and 3 form 100G instance 1 (output 1).
+The 100G overhead is rebuilt with a new CRC. The chip carries eight of these gearboxes.
+
+The four ports belong to one far-end FlexE group, so their block rates are equal on average
+while their phases and recovered clocks are unrelated. Every block that comes in goes out,
+and the gearbox never adds or drops a block in normal operation, so it needs no rate
+adaptation.
+
+The design is in ASAP7 at 1.0 GHz. One port partition is hardened and placed four times, and
+the top level holds the store (sixteen SRAM macros), the aligner, the output logic and the
+registers.
+
+Design overview
+===============
+
+::
+
+   pcs0 --> u_port0 --eb--+                                    +--> out0 (ports 0, 1)
+   pcs1 --> u_port1 --eb--+--> write   --> block --> reader --+
+   pcs2 --> u_port2 --eb--+    windows     store     and OH    +--> out1 (ports 2, 3)
+   pcs3 --> u_port3 --eb--+    (x4)        (8 banks) rebuild
+                     aligner, bank schedule, register file, APB bridge
+
+A port partition (``gbx_port``) finds the overhead of its instance, checks it, removes it
+and passes the data blocks through an elastic buffer into the core clock. The core
+(``gbx_core``) aligns the four streams, writes their blocks into eight banks and reads block
+``i`` of all four instances together. The reader puts out ``[A_i, B_i]`` on each output and
+inserts the rebuilt 100G overhead where the 50G instances had theirs. An APB bridge on
+``apb_clk`` hands every register access to the register file on ``core_clk``.
+
+=========  ============  ===========================================  ===================
+Level      Module        Instances                                    Planned cells
+=========  ============  ===========================================  ===================
+partition  ``gbx_port``  ``u_port0`` to ``u_port3``                   19,000 each
+top        ``gbx_top``   one, with ``u_core``, ``u_regs``, ``u_apb``  17,000 of its own
+=========  ============  ===========================================  ===================
+
+The cell counts, and the outline derived from them in the section on the floorplan, are
+planning figures. The first synthesis sets them, and the outline is recomputed from it.
+
+Clocks and resets
+=================
+
+==========================  ==================  =====================  ==========================================
+Clock (top / partition)     Period              Source                 Clocks
+==========================  ==================  =====================  ==========================================
+``rx_clk_N`` / ``rx_clk``   2.56 ns, ±100 ppm   recovered by each PHY  the rx side of partition N
+``core_clk``                1.0 ns              chip PLL               the core side of every partition, the top
+                                                                       data path, the registers and all SRAMs
+``apb_clk``                 10 ns               chip                   the APB bridge only
+``test_clk``                10 ns               tester                 every domain, in ``shift`` only
+==========================  ==================  =====================  ==========================================
+
+The rx clocks are asynchronous to each other and to ``core_clk``, and ``apb_clk`` is
+asynchronous to all of them.
+
+Each clock root has a clock mux (wrapper ``clock_mux``) at the top beside its port, which
+selects ``test_clk`` when ``test_mode`` is 1. In ``shift`` a partition sees ``test_clk`` on
+both of its clock ports, and its constraints name that clock ``test_clk``.
+
+Reset synchronizers
+-------------------
+
+The resets are ``rx_rst_n_N``, ``core_rst_n`` and ``apb_rst_n``, active low. Each is
+asserted asynchronously and released through a four-stage reset synchronizer
+(``reset_sync``) in every domain that uses it, so a partition synchronizes its own
+``rx_rst_n`` and ``core_rst_n``. Behind each synchronizer two plain flops (``reset_pipe``,
+no asynchronous reset) give the domain its synchronous reset, and every other flop in that
+domain resets from it. ASAP7's scan flop has no asynchronous reset, and the two flops keep a
+reset that falls in the middle of a cycle away from live logic (an APB write as
+``apb_rst_n`` falls would otherwise load a request with half of its address reset).
+
+As a result a domain's logic is reset on the third clock edge after its reset port falls and
+runs again from the seventh edge after the port rises. The synchronizer's own output falls
+at once, without a clock, and rises on the fourth edge. In ``test_mode`` the synchronizer
+passes the reset port straight through.
+
+Elastic buffer hold
+-------------------
+
+Each side of an elastic buffer has a hold, which is the direct output of a reset
+synchronizer on that side's clock. Its input is low while either ``rx_rst_n`` or
+``core_rst_n`` is low, so either reset asserts both holds at once, and each side is released
+only by the clock of that side. After its synchronizer releases, a side stays held until it
+has seen the other side's hold low (brought across by a synchronizer) and then the other
+side's Gray pointer at its reset code. The pointers themselves are reset by the synchronous
+reset on the third edge after the reset falls, and the hold releases no earlier than the
+fourth edge after it rises, so even a pulse shorter than a cycle resets the pointers first.
+A reset pulse of any length, or a reset while the other clock is stopped, therefore never
+releases one side against a moving or stale pointer.
+
+Reset of one domain
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Reset
+     - Its own domain
+     - What the other domains see
+   * - ``rx_rst_n_N``
+     - Port N loses lock and clears its counters and extracted overhead. PCS words are
+       dropped, and status requests are not answered.
+     - The core side of its elastic buffer is held empty and ``port_locked`` falls. The
+       aligner drops alignment and both outputs go idle after the current word. Alignment
+       starts again once all four ports are locked.
+   * - ``core_rst_n``
+     - The aligner, store pointers, register file and outputs reset, and the outputs are
+       idle. ``port_enable`` resets to 0 and ``OH_REPEAT`` to 1023.
+     - Every elastic buffer stops writing and empties. Every port drops lock because it is
+       disabled, and counts no error for it. APB transfers end with ``apb_pslverr`` and no
+       effect until the core is out of reset.
+   * - ``apb_rst_n``
+     - The bridge resets and ``apb_pready`` is low.
+     - An access that had already reached the register file completes at most once, and its
+       answer is dropped. The core keeps running.
+
+No interface accepts a transfer while the logic behind it is in reset. The bridge holds
+``apb_pready`` low during an APB reset and answers with ``apb_pslverr`` during a core reset,
+a partition in rx reset answers no status request, and a held buffer shows no word.
+
+After a core reset, software must write the registers again and enable the ports. After an
+rx or APB reset nothing needs to be done.
+
+Data path
+=========
+
+Port partition
+--------------
+
+On ``rx_clk`` a partition holds the input register (two blocks and ``pcs_valid``), the
+overhead locator (frame lock, multiframe lock and the position of every block), the CRC-16
+check over overhead blocks 1 to 3, the extraction of calendars A and B, the PHY map and the
+group and instance numbers, the error counters and the status responder. Overhead blocks end
+here. Data blocks enter the elastic buffer with their calendar slot (0 to 9), a flag on the
+first data block after each multiframe start, and the overhead information of the block that
+was removed in front of them.
+
+Multiframe lock goes to the top as ``port_locked`` through a synchronizer onto
+``core_clk``. It is held low while the core side of the buffer is held. Each port keeps its
+own copy of R on ``rx_clk``, which it loads from ``oh_repeat`` only while its synchronized
+``port_enable`` is low. While ``port_enable`` is low the locator is also held in search and
+nothing enters the buffer.
+
+Elastic buffer
+--------------
+
+The buffer holds ``EB_DEPTH`` rx words of 152 bits (planned 12, range 8 to 14, even values
+only because a cyclic Gray sequence has an even length). The write side is on ``rx_clk``.
+The pointers cross in Gray code through two-flop synchronizers, and the read side and its
+output register are on ``core_clk``. The top takes a word with a one-cycle ``eb_ready``
+pulse, at most every other cycle, which gives 0.5 words per core cycle against 0.39 needed.
+
+Deskew aligner
+--------------
+
+The aligner waits until all four ports report ``port_locked``. At the next multiframe start
+of each port, that port's first data block takes row 0, slot 0, and later blocks follow as
+index ``i = 10 × row + slot``, with rows counted modulo 48. The reader takes R from
+``OH_REPEAT`` at this point.
+
+If the last port starts more than 400 core cycles after the first (300 ns of skew and
+margin), the aligner gives up, discards what it has and tries again at the next multiframe.
+Once aligned, it drops alignment when any of these happens:
+
+* a ``port_locked`` falls
+* a port's next multiframe start does not come exactly 256 R rows after its previous one
+* a port runs 480 blocks ahead of the reader, so that its next block would overwrite one
+  not yet read
+
+The second rule counts rows, not the index modulo 480. An index check alone would pass a
+change of R by a multiple of three, since 2560 R blocks modulo 480 takes only the values 0,
+160 and 320.
+
+Block store
+-----------
+
+The store has eight banks of two ``fakeram7_256x34`` macros, behind the wrapper
+``sram_256x34``. A word holds one 66b block and two even parity bits. The low macro holds
+block bits 32 to 0 in bits 32 to 0 and their parity in bit 33, and the high macro holds
+block bits 65 to 33 and their parity the same way.
+
+Instance ``p`` keeps block ``i`` (0 to 479) in bank ``(i + 2p) mod 8`` at word
+``64p + floor(i / 8)``. Each instance owns 60 of the 64 words of every bank, 480 blocks,
+which is 614 ns at the port's block rate. We take 48 rows rather than the 51 that would fill
+64 words, so that the ring is a multiple of eight blocks and any eight consecutive indices
+fall in eight different banks, across the wrap too.
+
+For example, row 23, slot 7 is index 237, and floor(237 / 8) is 29:
+
+=========  ====  =====
+Instance   Bank  Word
+=========  ====  =====
+0          5     29
+1          7     93
+2          1     157
+3          3     221
+=========  ====  =====
+
+The four blocks of one index are in four different banks of one parity (the parity of
+``i``), which is what the bank schedule relies on.
+
+Bank schedule
+-------------
+
+The schedule is defined at the SRAM pins. A free-running counter ``t`` (modulo 8) counts the
+cycles in which addresses and write enables are on the pins, for reads and writes alike. In
+pin cycle ``t`` the read side owns the four banks with ``b ≡ t (mod 2)``, and port ``p`` is
+offered bank ``((t + 1) mod 2) + 2 × ((p + floor(t / 2)) mod 4)``.
+
+===  ==============  ======  ======  ======  ======
+t    Read banks      Port 0  Port 1  Port 2  Port 3
+===  ==============  ======  ======  ======  ======
+0    0, 2, 4, 6      1       3       5       7
+1    1, 3, 5, 7      0       2       4       6
+2    0, 2, 4, 6      3       5       7       1
+3    1, 3, 5, 7      2       4       6       0
+4    0, 2, 4, 6      5       7       1       3
+5    1, 3, 5, 7      4       6       0       2
+6    0, 2, 4, 6      7       1       3       5
+7    1, 3, 5, 7      6       0       2       4
+===  ==============  ======  ======  ======  ======
+
+Reads and writes never share a bank, no bank is offered to two ports, and every port is
+offered all eight banks in every eight cycles. The reader puts index ``i`` on the pins only
+in a pin cycle with ``t ≡ i (mod 2)``. Because the read address is registered at the banks,
+it issues the index one cycle ahead of that pin cycle. Each port stages up to eight blocks
+and writes the one whose bank is on offer, so a staged block waits at most eight cycles.
+Capacity is one write per port per cycle and one index (four blocks) per cycle, against
+0.78 of each needed.
+
+Write stage
+-----------
+
+From the staged row and slot to bank, word, write enable, crossbar and SRAM pins is one core
+cycle with no register in between, so a write is on the pins in the cycle of its offer. This
+is the critical path of the block, and its budget is derived in the section on budgets.
+
+Read path
+---------
+
+The reader reads index ``i`` once all four ports have written it. The path has four
+registers after the read address register: the SRAM output register, the read crossbar (eight
+banks to four lanes), the parity check and the output mux (data, overhead or pad). That is
+four cycles from the read address register to the output port, against six allowed.
+
+A block whose parity fails in either macro is replaced by the error control block, and the
+parity error counter of its bank counts one.
+
+Overhead rebuild
+----------------
+
+Output ``j`` carries words ``[A_i, B_i]``, where A is port ``2j`` in bits 65 to 0 and B is
+port ``2j + 1`` in bits 131 to 66. Starting at alignment, and after every R rows, both outputs
+put out one ``[OH, PAD]`` word: the 100G overhead block where instance A had its overhead
+block, and a pad block where B had its. So each output carries one overhead word and then
+``10R`` data words, which is ``2 × (10R + 1)`` blocks, the same as its two inputs. 100G
+calendar slot ``2k`` is slot ``k`` of A, and ``2k + 1`` is slot ``k`` of B.
+
+``outj_frame_start`` marks the word with 100G overhead block 1 of each frame, and the first
+word after alignment is such a word. One rebuild is placed per output (``gbx_oh_rebuild``).
+The content of the 100G overhead and its C, CR and CA bits are given below.
+
+Overhead format and lock
+========================
+
+Our overhead follows the frame and multiframe structure and the fields of the FlexE overhead
+in the Optical Internetworking Forum's Flex Ethernet Implementation Agreement (the edition
+that covers 50GBASE-R PHYs), in its section on the FlexE overhead. The bit positions below
+are the ones this design uses and its tests check. There is no management channel.
+
+Blocks
+------
+
+A block is 66 bits. Bits 1 to 0 are the sync header (``01`` data, ``10`` control) and bits
+65 to 2 the payload. For a control block, bits 9 to 2 are the block type. A PCS word and an
+output word hold two blocks, the earlier one in bits 65 to 0.
+
+.. list-table:: Fixed blocks
+   :header-rows: 1
+
+   * - Block
+     - Content
+   * - error control block (``ERROR_BLOCK``)
+     - sync ``10``, type ``0x1E``, bits 65 to 10 eight /E/ codes ``7'h1E``
+   * - pad block (``PAD_BLOCK``)
+     - sync ``10``, type ``0x4B``, O code bits 37 to 34 ``0xA``, all other bits 0
+
+Overhead frame
+--------------
+
+An instance stream is one overhead block followed by R calendar cycles of ten data blocks,
+repeated (R from ``OH_REPEAT``, 1 to 1023, normally 1023). Eight overhead blocks make a frame
+(blocks 1 to 8, index ``n`` = 0 to 7) and 32 frames a multiframe (frame ``f`` = 0 to 31).
+Overhead blocks are ``10R + 1`` blocks apart, and a frame is ``8 × (10R + 1)`` blocks.
+
+========  ====================================================
+Bits      Overhead block 1 (n = 0), control block
+========  ====================================================
+9:2       block type ``0x4B``
+10        C, calendar in use (0 = A, 1 = B)
+11        OMF, 0 in frames 0 to 15 and 1 in frames 16 to 31
+12        RPF, remote PHY fault
+13        reserved, 0
+33:14     group number
+37:34     O code ``0x5``
+65:38     0
+========  ====================================================
+
+========  ====================================================
+Bits      Overhead block 2 (n = 1), data block
+========  ====================================================
+9:2       byte ``f`` of the 256-bit PHY map (bits ``8f + 7`` to ``8f``)
+17:10     instance number
+33:18     calendar A client of slot ``f``
+49:34     calendar B client of slot ``f``
+50        CR, calendar switch request
+51        CA, calendar switch acknowledge
+65:52     0
+========  ====================================================
+
+Overhead block 3 (``n`` = 2) is a data block with bits 49 to 2 zero and the CRC-16 in bits
+65 to 50. Blocks 4 to 8 are data blocks with an all-zero payload. A 50G instance has ten
+calendar slots, carried in frames 0 to 9, and a 100G instance has twenty, in frames 0 to 19.
+The client fields are 0 in the other frames.
+
+CRC-16
+------
+
+The CRC uses the polynomial x^16 + x^12 + x^5 + 1 (``0x1021``) with the register starting at
+``0xFFFF`` and no final inversion. It runs over 176 bits: bits 65 to 2 of block 1, bits 65 to
+2 of block 2 and bits 49 to 2 of block 3. Each block's bits enter from bit 2 upwards, and each
+data bit is XORed with ``crc[15]`` to feed the shift (the usual CCITT form). The result
+``crc[15:0]`` goes into block 3 with ``crc[0]`` at bit 50. A receiver recomputes it over the
+same bits and compares.
+
+Frame and multiframe lock
+-------------------------
+
+The locator searches for overhead block 1 (control, type ``0x4B``, O code ``0x5``). Two of
+them exactly ``8 × (10R + 1)`` blocks apart give frame lock. In frame lock, five consecutive
+expected block 1 positions without one lose it. In frame lock, two OMF transitions from 1 to
+0 exactly 32 frames apart give multiframe lock. Multiframe lock is lost with frame lock, or
+after two consecutive frames whose OMF is not the expected value.
+
+The multiframe start is overhead block 1 of frame 0 (OMF 0 after a frame with OMF 1). Only
+data blocks that follow multiframe lock enter the elastic buffer. The group number, instance
+number, PHY map, calendars, C, CR, CA and RPF are taken only from frames whose CRC passed.
+
+100G overhead
+-------------
+
+The rebuild of output ``j`` makes frame ``f`` from its frame count since alignment. Block
+1 carries C from port ``2j``, OMF = 1 for ``f`` of 16 and above, RPF 0 and the group number
+from ``GROUP``. Block 2 carries byte ``f`` of the PHY map, the instance number of output
+``j`` from ``INSTANCE``, the calendar A and B clients of 100G slot ``f`` from the register
+file (0 for ``f`` of 20 and above), and CR and CA from port ``2j``. Block 3 carries the
+CRC-16 over blocks 1 to 3 as they were sent. Blocks 4 to 8 have fixed content.
+
+Calendar switch and the CRC rule
+--------------------------------
+
+When the far end switches calendar, the demux must see the switch on the 100G frame that
+matches the 50G frame where it happened. Taking C, CR and CA from registers would keep the
+old calendar until software reacts, and blocks of a moved client would go to the wrong
+client meanwhile. We therefore carry C, CR and CA of port ``2j`` with the data (fields
+``oh_c``, ``oh_cr`` and ``oh_ca`` of the buffer word) and queue them per received frame in
+the rebuild. The C, CR and CA of port ``2j + 1`` are only reported in its status.
+
+These bits cannot wait for their CRC. At R = 1023, block 3 arrives ``2 × 10,231`` blocks
+(about 26 us) after block 1, while the store holds 614 ns. The rebuild therefore keeps one
+queue entry per received frame, with a flag per field as it arrives (C with ``n`` = 0, CR and
+CA with ``n`` = 1, the CRC result with ``n`` = 2). The reader waits at each overhead position
+until the field it needs has arrived for both outputs. If the received frame failed its CRC,
+the matching 100G frame is sent with all 16 bits of its CRC inverted, so the demux discards
+that frame's overhead as it would have discarded the 50G one. A single bit error in C never
+reaches the demux as a valid switch.
+
+Eight entries are enough. A port runs at most 48 rows ahead of the reader, and at R = 1 a
+frame is eight rows, so at most seven frames are queued.
+
+Software mirrors each 50G calendar into the 100G calendar registers while the far end
+announces it, before the switch. With the slot rule above, word ``k`` of ``CALj_A`` holds
+slot ``k`` of port ``2j``'s calendar A in bits 15 to 0 and slot ``k`` of port ``2j + 1``'s in
+bits 31 to 16. For example, if port 2 carries client 7 in slot 3 and port 3 carries client 9
+in slot 3, ``CAL1_A3`` is ``0x0009_0007``.
+
+Clock-domain crossings
+======================
+
+=========  =========  ===========================================  ================================
+From       To         Signal                                       Scheme
+=========  =========  ===========================================  ================================
+rx         core       elastic buffer write pointer (Gray)          synchronizer
+core       rx         elastic buffer read pointer (Gray)           synchronizer
+rx         core       elastic buffer words                         qualified by the write pointer
+rx, core   core, rx   the other side's hold                        synchronizer
+core       rx         ``stat_req``, ``port_enable``                synchronizer
+core       rx         ``stat_addr``                                qualified by the status request
+core       rx         ``oh_repeat``                                qualified by ``port_enable`` low
+rx         core       status acknowledge, ``port_locked``          synchronizer
+rx         core       status data                                  qualified by the acknowledge
+core       apb        core reset state                             synchronizer
+apb        core       access request                               synchronizer
+apb        core       address, write flag, write data              qualified by the request
+core       apb        acknowledge                                  synchronizer
+core       apb        read data, error                             qualified by the acknowledge
+pins       all        the three reset ports                        reset synchronizer
+=========  =========  ===========================================  ================================
+
+Every crossing path has a maximum delay of 0.8 ns without clock latency, and no hold check.
+Each Gray pointer bus must also have at most 0.8 ns of delay and 150 ps of spread between its
+bits on the routed database, and the delivery includes a report of every such bus.
+``test_mode`` and ``scan_en`` are static in ``func``.
+
+Modes and scan
+==============
+
+There are two modes, timed at the kit's SS, TT and FF corners.
+
+======  =============  ===========  ==============================================
+Mode    ``test_mode``  ``scan_en``  Clocks
+======  =============  ===========  ==============================================
+func    0              0            ``rx_clk_N``, ``core_clk``, ``apb_clk``
+shift   1              1            ``test_clk`` at 100 MHz on every clock root
+======  =============  ===========  ==============================================
+
+Scan is inserted by the flow, and the RTL ties every ``scan_out`` bit to 0. There are 25
+chains.
+
+=========================  ==========  ============  ==============
+Chains                     Domain      Placed in     ``scan_in``
+=========================  ==========  ============  ==============
+three per partition        ``rx_clk``  ``u_portp``   ``4p`` to ``4p + 2``
+one per partition          core        ``u_portp``   ``4p + 3``
+eight                      core        top           16 to 23
+one                        APB         top           24
+=========================  ==========  ============  ==============
+
+No chain crosses from one clock tree to another, and none ends on the first stage of a
+synchronizer.
+
+Floorplan
+=========
+
+::
+
+   +--+---------------+----+----+--+----+----+--+----+---------------+
+   |  | u_port3       |    | C0 |M1| C1 | C2 |M2| C3 |   keep-out    |
+   |  +---------------+    |    |  |    |    |  |    |   30 x 30 um  |
+   |  | u_port2       | W  |    |  |    |    |  |    +----+--+----+--+
+   |  +---------------+    |    |  |    |    |  |    | C4 |M3| C5 |E |
+   |  | u_port1       |    |    |  |    |    |  |    |    |  |    |  |
+   |  +---------------+    |    |  |    |    |  |    |    |  |    |  |
+   |  | u_port0       |    |    |  |    |    |  |    |    |  |    |  |
+   +--+---------------+----+----+--+----+----+--+----+----+--+----+--+
+    west: PCS             south: APB, core_clk, test          east: outputs
+
+Partition
+---------
+
+At 19,000 cells of about 0.12 um² the partition has about 2,280 um² of cells, which at 58%
+needs about 3,930 um². We make it about 134 x 29.5 um so that four of them stack on the west
+edge with about 2.7 um between them (126 um in all). ``rx_clk``, ``rx_rst_n``, ``pcs_data``
+and ``pcs_valid`` (135 pins) are on its west edge, and the 219 core-side and test pins on its
+east edge, facing channel W. That is one pin per 0.135 um, about one M4 track in three.
+
+Top
+---
+
+A macro is 8.93 x 42 um with all of its signal pins on one 42 um edge, on M4. Every SRAM
+column therefore needs a channel on its pin side, and no gap may be wider than 12 um. This
+only closes with columns of three macros (126 um) and, under the keep-out, columns of two
+(84 um, then 12 um of channel, then the 30 um keep-out). The die is therefore 128 um tall,
+with 1 um at the north and south edges of the full columns. Columns C4 and C5 stand 2 um
+above the south edge so that the gap below the keep-out is 12 um.
+
+There are six columns. C0 to C3 hold three macros each, and C4 and C5 two each. C0 faces C1
+across channel M1, C2 faces C3 across M2 and C4 faces C5 across M3, with C0, C2 and C4
+mirrored so that their pins face the channel. C1 and C2, and C3 and C4, stand back to back.
+A bank is a facing pair of macros at one height (its low and high macro), with its address
+and write-enable logic and the hold buffers into its pins in the channel between them. Banks
+0 to 2 are in C0 and C1, banks 3 to 5 in C2 and C3, and banks 6 and 7 in C4 and C5.
+
+The partitions sit behind a 3 um strip on the west edge that holds the port buffers and the
+rx clock muxes, ``u_port0`` in the south. Channel W (12 um) holds the four write windows,
+each beside its partition. It is the densest part of the top, and the windows may spread into
+M1. Channel E (10 um) holds the read lanes, parity check, overhead rebuild and output
+registers, with the output pins below the keep-out. The register file and aligner go where
+the channels have room, because their outputs are quasi-static or have a full cycle.
+
+The top's own logic is about 3,500 um² once scan flops, the clock tree and the hold buffers
+into the macros are counted. At 53% it needs about 6,600 um² of free area.
+
+=====================================  ==========
+Area                                   um²
+=====================================  ==========
+four partitions (4 x 3,930)            15,720
+sixteen macros                         6,000
+keep-out                               900
+free area for the top's logic          6,600
+die, about 228 x 128 um                29,220
+=====================================  ==========
+
+Across the die that gives 3 um of strip, 134 um of partition, 12 um for W, six columns of
+8.93 um, about 5 um for each of M1 to M3, and 10 um for E. Utilization is standard-cell
+area over the core less partitions, macros and keep-out, and starts at 58% in the partition
+and 53% at the top. A channel is any gap between two of the partitions, macros, keep-out and
+die edge, and none is wider than 12 um.
+
+The keep-out is 30 x 30 um at the northeast corner and covers every layer, including
+routing and power. It holds the die's process and temperature monitor.
+
+.. list-table:: Pins by side
+   :header-rows: 1
+
+   * - Side
+     - Top
+     - Partition
+   * - west
+     - PCS N (``pcsN_data``, ``pcsN_valid``, ``rx_clk_N``, ``rx_rst_n_N``) beside
+       ``u_portN``, 540 pins
+     - ``rx_clk``, ``rx_rst_n``, ``pcs_data``, ``pcs_valid``
+   * - east
+     - ``out0_*`` south of ``out1_*``, below the keep-out, 268 pins
+     - every core-side and test port
+   * - south
+     - ``core_clk``, ``core_rst_n``, APB and test, 138 pins
+     - none
+   * - north
+     - none
+     - none
+
+Layers and power
+----------------
+
+Partitions route on M1 to M5 and have their power pins on M5. The top routes on M1 to M7.
+M8 and M9 carry only power, in a mesh that reaches the partitions' M5 pins and the macros'
+M4 power pins.
+
+Budgets
+=======
+
+Timing is signed off at SS (0.63 V, 100 C), with hold also at FF.
+
+=========================  ===================================================================
+Item                       Budget
+=========================  ===================================================================
+setup uncertainty          30 ps on ``core_clk`` and ``apb_clk``, 75 ps on the rx clocks and
+                           ``test_clk``
+hold uncertainty, derate   10 ps, 5% OCV early and late, 10% on the SRAMs (typical view only)
+``core_clk`` tree          insertion 600 ps, skew 100 ps over the top, the SRAMs and the
+                           partitions together
+rx clock trees             insertion 350 ps, skew 80 ps each
+PCS inputs                 1.15 ns maximum, 0 minimum
+outputs                    0.4 ns maximum, 0 minimum
+APB                        5 ns each way
+every port in ``shift``    40% of 10 ns each way
+port drive and load        ``BUFx2_ASAP7_75t_R``, 5 fF
+static IR drop             3% per rail, 1.0% inside a partition and 2.0% at the top
+SRAM power                 1.5 mW per macro (24 mW for sixteen)
+cell mix                   SLVT at most 35% of cells
+=========================  ===================================================================
+
+Port budgets count from the mean clock arrival at the port registers, because the chip
+balances each clock across the PCS, the gearbox and the demux. A PCS input leaves 1.41 ns of
+the rx period for the strip buffer, the wire and the input register, and an output leaves
+0.6 ns for the output register, the wire and the port buffer. The partition's own
+constraints use 1.3 ns on ``pcs_data`` and ``pcs_valid``, which keeps 150 ps for the strip
+buffer and the wire in front of it.
+
+Write stage budget
+------------------
+
+The write stage is the one path that the floorplan can break. Its worst case runs from
+channel W to the far bank in C5, about 170 um.
+
+==========================================  =======
+Step (SS)                                   ps
+==========================================  =======
+clock to output                             50
+bank and word from row and slot             150
+select and write crossbar                   130
+wire, channel W to C5 (170 um)              170
+SRAM setup                                  55
+setup uncertainty                           30
+data derate (5%)                            30
+**path**                                    **615**
+clock skew                                  100
+clock derate                                35
+**total of 1000**                           **750**
+==========================================  =======
+
+That leaves about 250 ps for placement and the first repair. The read stage is shorter: 240
+ps of SRAM clock to output with derate, 150 ps of wire, 100 ps of crossbar mux and 50 ps of
+setup and uncertainty, 540 ps in all.
+
+Partition boundary on core_clk
+------------------------------
+
+A path between a partition's port register and a top flop is timed twice, once at each
+level, and both must pass flat. We give 0.35 ns to the partition and 0.5 ns to the top, each
+counted from the mean clock arrival at its own registers. The remaining 0.15 ns covers up to
+50 ps of skew between the partition's port registers and the top flops that they talk to,
+about 60 ps of clock derate between the two trees and the 30 ps of setup uncertainty. In the
+partition's constraints every ``core_clk`` port therefore has 0.65 ns of input or output
+delay. Giving the whole period to the two levels would let both pass while the flat path
+fails by about 95 ps.
+
+IR drop
+-------
+
+The drops of the two levels add, so the 3% per rail is shared out as 1.0% inside a partition
+and 2.0% at the top. At 0.63 V that is 6.3 mV and 12.6 mV.
+
+Skew and elastic buffer depth
+-----------------------------
+
+A port delivers 781.25 Mblock/s (two blocks per 2.56 ns), so 300 ns of skew is 234 blocks.
+Each instance has 480 blocks of store (614 ns). At the aligner's 400-cycle limit the first
+port is 312 blocks ahead when the last one starts, which leaves about 160 blocks for the
+staging, the buffer and the read latency.
+
+The buffer's lower limit comes from the pointer round trip. The rx side sees a read about
+three rx cycles after the core takes the word, and the core side sees a write two to four
+core cycles after it, so about six words of the buffer are always in flight. Eight words is
+the least depth that keeps the full rate. Twelve leaves about four words (10 ns) for stalls
+of the write window. The buffer moves the partition's size more than anything else, and the
+outline is planned for at most 14 words.
+
+Throughput figure
+=================
+
+The workload run prints ``FIGURE blocks_per_kcycle N``. N is the number of blocks delivered
+on both outputs (overhead and pad included) per 1000 core cycles, counted over whole 64-cycle
+periods starting at the first output word after alignment and rounded to the nearest whole
+number, with every port at its nominal rate. The goal is 3125.
+
+We count whole 64-cycle periods because 64 ns is 25 rx cycles, in which the four ports
+deliver 200 blocks. Each whole period then carries 200 blocks, and the figure is 3125 at
+nominal rates. Counting from alignment instead would take in the first word's latency (about
+31 blocks) and round the figure down to 3124 in a run of under 50,000 cycles. The run
+measures at least 300 periods, so that a burst of four blocks at either end moves the figure
+by less than 0.5.
+
+Verification plan
+=================
+
+Reference model
+---------------
+
+A reference model is written from this specification before the RTL. It takes the four port
+streams, the register writes and the clock offsets and gives the expected output words and
+register values. The testbench is self-checking, written from this specification by someone
+other than the RTL's author, and has its own copy of the CRC. It drives the ports only and
+overrides no parameter. Overhead spacing is shortened through ``OH_REPEAT`` (most runs use R
+= 1 or 2, a multiframe of 3.6 us or 6.9 us), which keeps every run under 50,000 core cycles.
+
+Bench runs
+----------
+
+Every run checks each defined output word against the model, ends with ``BENCH PASS`` and fails on
+any assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it does and checks
+   * - ``traffic``
+     - All ports at nominal rate with random skew up to 300 ns. Reset values and readback of
+       every register, unmapped addresses and read-only writes, back-to-back writes to one
+       register, status reads of every port, and a change of R with all ports disabled
+       followed by realignment.
+   * - ``workload``
+     - Sustained traffic at nominal rates with 300 ns of skew. Prints the throughput figure
+       and gives the activity for power.
+   * - ``skew_fast``
+     - All rx clocks at +100 ppm with 300 ns of skew between the first and last port. No
+       block is lost.
+   * - ``skew_slow``
+     - The same at -100 ppm.
+   * - ``skew_split``
+     - Ports 0 and 1 early at -100 ppm and ports 2 and 3 300 ns later at +100 ppm, so that
+       the skew lies between the outputs. No block is lost.
+   * - ``rx_reset``
+     - An rx reset of one port in mid-traffic, one with its rx clock stopped and then
+       restarted, one shorter than two rx cycles, and a status read in the first cycle after
+       each. No stale block reaches an output.
+   * - ``core_reset``
+     - A core reset in mid-traffic and one while an rx clock is stopped, with APB reads and
+       writes during it and in its first cycle after. Ports are disabled after it, relock
+       once enabled and count no errors before that.
+   * - ``apb_reset``
+     - An APB reset during a status read of a port held in rx reset, then a read and a
+       write that each get their own answer, and a transfer in the first cycle after the
+       reset.
+   * - ``calendar``
+     - Calendar switches on ports 0 and 2 in mid-traffic. The 100G C bit flips on the
+       matching frame and every block after it goes to the slot the new calendar gives.
+       Calendar writes during traffic.
+   * - ``errors``
+     - CRC errors, block 1 misses and OMF errors on each port. Counters, fields taken only
+       from good frames, and an inverted CRC on output 0's frame that matches a bad frame
+       on port 0.
+   * - ``lock_loss``
+     - Port 3 loses frame lock (five corrupted block 1s) and regains it, a one-block slip
+       on port 1, skew beyond the 400-cycle limit, and R changed while all ports are
+       enabled. Alignment drops, retries and returns, and no mispaired word is delivered
+       after realignment.
+   * - ``clock_stop``
+     - Port 3 without an rx clock from power-up, a short and a long stop of ``rx_clk_1`` in
+       mid-traffic, and ``core_clk`` held for 100 ns. Status reads of an unclocked port end
+       in an error, and a buffer overflow is counted.
+
+Assertions
+----------
+
+Assertions are written into the RTL, because the testbench does not reach inside the design,
+and every run checks them:
+
+* no bank has a read and a write in the same cycle, and no bank is offered to two ports
+* the reader puts index ``i`` on the pins only when ``t ≡ i (mod 2)``
+* no staged block waits more than eight cycles, including across the wrap from 479 to 0
+* ``eb_ready`` is never high in two consecutive cycles, or while ``eb_valid`` is low
+* every Gray pointer changes by at most one bit per cycle
+* ``stat_req`` and the bus request rise only while their acknowledge is seen low, and their
+  address and data hold while they are high
+* ``out0_valid`` equals ``out1_valid`` in every cycle
+
+Each assertion is seen to fire once on a broken copy of the RTL.
+
+Order models
+------------
+
+Block order across the four links is the main job of the block, so it is model-checked
+before its RTL is written, in two small models at the smallest size at which requests
+collide. The message model covers the ports, buffers, aligner and reader with lock losses
+and stalls, and takes any message that a state does not expect as an error. The pipeline
+model follows the bank schedule cycle by cycle at the SRAM pins, with the write windows, the
+staging, the offers and the reader. Both check that no block is read before it is written or
+after it is overwritten, that blocks leave in index order and that nothing deadlocks. Each
+model states its size and what it leaves out, and each counterexample becomes a bench
+test.
+
+Mutants, coverage and gate-level runs
+-------------------------------------
+
+Sign-off draws mutants from the RTL, and the runs must catch 26 of 30 over all modules and 14
+of 20 in control logic. Together the runs must reach 90% of the RTL's lines and branches. A
+parity error cannot be caused from the ports, because the reader reads only words that were
+written, so the parity branch is excluded from coverage with that reason and checked by a
+short bounded proof of the read lane with the SRAM data left free. Every run also passes on
+the synthesized and on the final netlist, from three random starts and from all ones.
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Script
+     - Check
+   * - scan shift simulation
+     - In ``shift``, a pattern shifted through each of the 25 chains on the final netlist
+       comes out unchanged after the chain length.
+   * - four-state simulation
+     - After reset with all clocks running, no control output is unknown (``outj_valid``,
+       ``outj_frame_start``, ``apb_pready``, ``apb_pslverr``, and in the partition
+       ``eb_valid``, ``port_locked`` and ``stat_ack``).
+   * - flat timing
+     - Both levels linked with their parasitics. The worst boundary paths and the skew
+       between partition port registers and the top flops (at most 50 ps).
+   * - Gray pointer report
+     - Delay (at most 0.8 ns) and spread (at most 150 ps) of every Gray bus on the routed
+       database.
+   * - floorplan and scan check
+     - Utilization, keep-out, channel widths, pin sides, macro orientation, chains and
+       routing layers of the placed design and the flow's settings.
+   * - other targets
+     - Each target above that sign-off does not measure, such as the SLVT share and the
+       clock insertion delays.
+
+Each script is seen to fail once on a bad input. A script that cannot run counts as failed.
