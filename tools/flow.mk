@@ -1,0 +1,110 @@
+# House tools: synthesis (gatesyn), place and route (laypnr), equivalence (eqcheck)
+
+SYNTH_TOOL  = gatesyn
+PNR_TOOL    = /usr/local/bin/laypnr
+EQUIV_TOOL  = eqcheck
+THREADS    ?= 4
+KLAYOUT    ?= klayout
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBERTY = $(foreach vt,R L SL, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+SRAM_LIBERTY = $(ASAP7_LIB_DIR)/fakeram7_256x34.lib
+
+# Synthesis of one level
+# $(1) level, $(2) liberty of its black boxes, $(3) black boxes
+define synth_rules
+$(BUILD)/$(1)/synth.v: $(RTL_FILES) $(SDC_$(1)) $(2) tools/synth.tcl
+	mkdir -p $(BUILD)/$(1)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(BUILD))/$(1) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
+	SYNTH_LIBERTY="$(SS_LIBERTY) $(SRAM_LIBERTY) $(2)" SYNTH_BLACKBOX="$(3)" \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+	grep -h "FLOW-040\|PROOF-001" $(BUILD)/$(1)/synth.log
+endef
+
+# Place and route of one level through the stock flow, from our netlist
+ORFS_RESULTS = $(abspath $(BUILD))/$(1)/orfs/results/asap7/$(1)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
+  REPO_DIR=$(CURDIR) SDC_FILE=$(SDC_$(1)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) $(ORFS_ARGS) \
+  -o $(call ORFS_RESULTS,$(1))/1_1_yosys_canonicalize.rtlil
+
+write_def = ODB_FILE=$(call ORFS_RESULTS,$(1))/$(2).odb DEF_FILE=$(BUILD)/$(1)/$(3).def \
+  $(PNR_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/$(1)/write_$(3).log
+
+write_netlist = ODB_FILE=$(call ORFS_RESULTS,$(1))/$(2).odb VERILOG_FILE=$(BUILD)/$(1)/$(3).v \
+  $(PNR_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(BUILD)/$(1)/write_$(3)_netlist.log
+
+define pnr_rules
+$(call ORFS_RESULTS,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth.v $(SDC_$(1))
+	mkdir -p $(call ORFS_RESULTS,$(1))
+	cp $(BUILD)/$(1)/synth.v $(call ORFS_RESULTS,$(1))/1_2_yosys.v
+	cp $(SDC_$(1)) $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-congestion \
+  $(1)-clean-floorplan $(1)-clean-place $(1)-clean-cts $(1)-clean-route
+$(1)-clean-floorplan: $(1)-clean-place
+	$(call ORFS,$(1)) clean_floorplan
+$(1)-clean-place: $(1)-clean-cts
+	$(call ORFS,$(1)) clean_place
+$(1)-clean-cts: $(1)-clean-route
+	$(call ORFS,$(1)) clean_cts
+$(1)-clean-route:
+	$(call ORFS,$(1)) clean_route clean_finish
+
+$(1)-floorplan: $(call ORFS_RESULTS,$(1))/1_2_yosys.v
+	$(call ORFS,$(1)) floorplan
+	$(call write_def,$(1),2_floorplan,floorplan)
+
+$(1)-place: $(1)-floorplan
+	$(call ORFS,$(1)) place
+	$(call write_def,$(1),3_place,placed)
+	$(call write_netlist,$(1),3_place,placed)
+
+$(1)-cts: $(1)-place
+	$(call ORFS,$(1)) cts
+	$(call write_def,$(1),4_cts,cts)
+
+$(1)-grt: $(1)-cts
+	$(call ORFS,$(1)) grt
+
+$(1)-route: $(1)-grt
+	$(call ORFS,$(1)) route
+	$(call write_def,$(1),5_route,routed)
+
+$(1)-final: $(1)-route
+	$(call ORFS,$(1)) finish
+	cp $(call ORFS_RESULTS,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
+	cp $(call ORFS_RESULTS,$(1))/6_final.def $(BUILD)/$(1)/final.def
+	cp $(call ORFS_RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call ORFS_RESULTS,$(1))/6_final.sdc $(BUILD)/$(1)/final.sdc
+	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	$(KLAYOUT) -zz -rd input=$(call ORFS_RESULTS,$(1))/6_final.gds -rd output=$(BUILD)/$(1)/final.gds \
+	  -r flow/common/pin_metal.py > $(BUILD)/$(1)/pin_metal.log 2>&1
+
+$(1)-congestion: $(1)-place
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  > $(BUILD)/$(1)/congestion.log
+	grep -h "GRT-9010\|GRT-0096\|overflow" $(BUILD)/$(1)/congestion.log | tail -4
+endef
+
+# Views of a hardened level, one corner a session
+# $(1) level, $(2) corner name of the view, $(3) the platform's corner
+define abstract_view
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(2) \
+	  ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(abspath $(BUILD))/$(1) CORNERS= CORNER=$(3) \
+	  > $(BUILD)/$(1)/abstract_$(2).log
+endef
+
+define abstract_rules
+.PHONY: $(1)-views
+$(1)-views: $(1)-final
+	$(call abstract_view,$(1),slow,WC)
+	$(call abstract_view,$(1),typical,TC)
+	$(call abstract_view,$(1),fast,BC)
+endef
