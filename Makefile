@@ -1,0 +1,75 @@
+# Verbena-GBX build: synthesis, layout and checks for the port partition and the top
+
+BUILD  = build
+LEVELS = gbx_port gbx_top
+PYTHON ?= python3
+
+RTL_FILES = rtl/gbx_pkg.sv $(filter-out rtl/gbx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SDC_gbx_port ?= constraints/gbx_port.func.sdc
+SDC_gbx_top  ?= constraints/gbx_top.func.sdc
+
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LEFS_gbx_port = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LEFS_gbx_top  = $(LEFS_gbx_port) $(KIT_LEF)/fakeram7_256x34.lef $(BUILD)/gbx_port/gbx_port.lef
+
+.PHONY: all synth floorplan place images check model ci signoff
+all: place
+
+include tools/flow.mk
+
+$(eval $(call synth_rules,gbx_port,,))
+$(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port))
+$(eval $(call abstract_rules,gbx_port))
+$(foreach level,$(LEVELS),$(eval $(call pnr_rules,$(level))))
+
+# The top is built against the routed partition's views, written again whenever the partition is
+PORT_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/gbx_port/gbx_port_$(corner).lib) $(BUILD)/gbx_port/gbx_port.lef
+$(PORT_VIEWS) &: $(call ORFS_RESULTS,gbx_port)/6_final.odb
+	$(MAKE) gbx_port-views
+$(call ORFS_RESULTS,gbx_port)/6_final.odb:
+	$(MAKE) gbx_port-final
+gbx_top-floorplan: $(PORT_VIEWS)
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+place: $(foreach level,$(LEVELS),$(level)-place)
+
+# Floorplan and scan targets on the placed design
+define check_rules
+.PHONY: $(1)-check $(1)-image
+$(1)-check: $(1)-place
+	$(PYTHON) scripts/check_floorplan.py $(1) --floorplan $(BUILD)/$(1)/floorplan.def \
+	  --placed $(BUILD)/$(1)/placed.def --config flow/$(1)/config.mk $(if $(filter gbx_top,$(1)),--lef $(BUILD)/gbx_port/gbx_port.lef)
+
+$(1)-image: $(1)-place
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/placed.def \
+	  IMAGE_FILE=$(BUILD)/$(1)/placed.png IMAGE_RESOLUTION=0.05 \
+	  openroad -exit flow/common/save_image.tcl > $(BUILD)/$(1)/image.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# The floorplan check must refuse a pin on the wrong side
+.PHONY: check-cases
+check-cases:
+	$(PYTHON) scripts/check_floorplan.py gbx_port --placed tests/cases/floorplan/gbx_port_pins_good.def \
+	  --config flow/gbx_port/config.mk --checks pins
+	! $(PYTHON) scripts/check_floorplan.py gbx_port --placed tests/cases/floorplan/gbx_port_pcs_valid_east.def \
+	  --config flow/gbx_port/config.mk --checks pins
+
+check: check-cases $(foreach level,$(LEVELS),$(level)-check)
+images: $(foreach level,$(LEVELS),$(level)-image)
+
+model:
+	$(MAKE) -C model
+
+ifneq ($(wildcard mk/ci.mk),)
+include mk/ci.mk
+else
+ci: check-cases gbx_port-check
+endif
+
+# Routing, the hand-off views and sign-off are not in the flow yet, so this target fails
+signoff: place check
+	@echo "signoff: the flow stops after placement; routing and sign-off are not built yet"
+	@false

@@ -1,0 +1,3 @@
+# Detailed route report
+
+check_antennas -report_file $::env(LEVEL_BUILD)/reports/antennas.rpt
