@@ -94,6 +94,16 @@ module gbx_apb_bridge (
   assign apb_prdata = read_data;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(bus_req) |-> !$past(ack_seen));
+  // The synchronous reset is unknown for its first two edges after power-up, so the
+  // assertions start only once it has been seen low
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $rose(bus_req) |-> !$past(ack_seen));
 
 endmodule

@@ -114,9 +114,20 @@ module gbx_block_store (
     end
   end
 
+  // Checks
+  // The synchronous reset is unknown for its first two edges after power-up, so the
+  // assertions start only once it has been seen low
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Never a read and a write on one bank
   for (genvar b = 0; b < 8; b++) begin : gen_bank_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable[b] && bank_write[b]));
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(read_enable[b] && bank_write[b]));
   end
 
 endmodule

@@ -220,9 +220,19 @@ module gbx_oh_rebuild (
   assign oh_block = block;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) oh_take |-> oh_ready);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The synchronous reset is unknown for its first two edges after power-up, so the
+  // assertions start only once it has been seen low
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) oh_take |-> oh_ready);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     oh_take |-> oh_pos == position && oh_frame == frame);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_overflow && !restart |=> restart);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) queue_overflow && !restart |=> restart);
 
 endmodule

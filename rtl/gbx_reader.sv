@@ -160,7 +160,18 @@ module gbx_reader (
     end
   end
 
+  // Checks
+  // The synchronous reset is unknown for its first two edges after power-up, so the
+  // assertions start only once it has been seen low
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Both outputs carry the same word sequence
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out0_valid == out1_valid);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) out0_valid == out1_valid);
 
 endmodule

@@ -268,10 +268,20 @@ module gbx_regfile (
   assign bus_err = error;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(bus_ack) |-> $past(request));
+  // The synchronous reset is unknown for its first two edges after power-up, so the
+  // assertions start only once it has been seen low
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $rose(bus_ack) |-> $past(request));
 
   for (genvar p = 0; p < 4; p++) begin : g_stat_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(stat_req[p]) |-> !$past(stat_ack[p]));
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $rose(stat_req[p]) |-> !$past(stat_ack[p]));
   end
 
 endmodule

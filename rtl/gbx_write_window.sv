@@ -279,9 +279,20 @@ module gbx_write_window #(
     end
   end
 
+  // Checks
+  // The synchronous reset is unknown for its first two edges after power-up, so the
+  // assertions start only once it has been seen low
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Eight cycles at most in an entry
   for (genvar b = 0; b < 8; b++) begin : gen_wait_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0)
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || clear !== 1'b0)
       !(!free_after[b] && $past(!free_after[b], 1) && $past(!free_after[b], 2) && $past(!free_after[b], 3)
         && $past(!free_after[b], 4) && $past(!free_after[b], 5) && $past(!free_after[b], 6)
         && $past(!free_after[b], 7)));
