@@ -74,9 +74,9 @@ package gbx_model_pkg;
     block_t value;
     longint unsigned hash;
     hash = mix64({port[7:0], serial[55:0]});
-    value[65:34] = hash[63:32];
-    value[33:32] = port[1:0];
-    value[31:10] = serial[21:0];
+    value[65:33] = hash[63:31];
+    value[32:31] = port[1:0];
+    value[30:10] = serial[20:0];
     if (serial % 7 == 5) begin
       value[9:2] = TYPE_START;
       value[1:0] = SYNC_CTRL;
@@ -88,8 +88,8 @@ package gbx_model_pkg;
   endfunction
 
   function automatic bit decode_data_block(block_t value, output int port, output longint serial);
-    port = value[33:32];
-    serial = value[31:10];
+    port = value[32:31];
+    serial = value[30:10];
     return value === data_block(port, serial);
   endfunction
 
