@@ -1,0 +1,7 @@
+# Continuous integration, run by .ci/run
+
+include tools/eqcheck.mk
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
