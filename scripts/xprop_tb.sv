@@ -1,0 +1,87 @@
+// Control outputs known after reset, in four states from an unknown start
+`timescale 1ns/1ps
+
+module xprop_tb;
+
+  `include "gbx_top_signals.svh"
+
+  gbx_top dut (.*);
+
+  // Clocks at their functional periods
+  always #0.5 core_clk = ~core_clk;
+  always #1.28 rx_clk_0 = ~rx_clk_0;
+  always #1.281 rx_clk_1 = ~rx_clk_1;
+  always #1.279 rx_clk_2 = ~rx_clk_2;
+  always #1.2805 rx_clk_3 = ~rx_clk_3;
+  always #5 apb_clk = ~apb_clk;
+
+  // Control outputs of the top and of every partition
+  wire [5:0] top_controls = {out0_valid, out0_frame_start, out1_valid, out1_frame_start, apb_pready, apb_pslverr};
+  wire [11:0] port_controls = {dut.u_port0.eb_valid, dut.u_port0.port_locked, dut.u_port0.stat_ack,
+                               dut.u_port1.eb_valid, dut.u_port1.port_locked, dut.u_port1.stat_ack,
+                               dut.u_port2.eb_valid, dut.u_port2.port_locked, dut.u_port2.stat_ack,
+                               dut.u_port3.eb_valid, dut.u_port3.port_locked, dut.u_port3.stat_ack};
+
+  bit checking = 0;
+  int samples = 0;
+  int unknown = 0;
+
+  always @(negedge core_clk) begin
+    if (checking) begin
+      samples++;
+      if ($isunknown({top_controls, port_controls})) begin
+        unknown++;
+        if (unknown <= 10) begin
+          $display("%t: unknown control output, top %b, partitions %b", $time, top_controls, port_controls);
+        end
+      end
+    end
+  end
+
+  task automatic apb_read(input logic [11:0] address);
+    @(posedge apb_clk);
+    apb_paddr <= address;
+    apb_psel <= 1;
+    apb_penable <= 0;
+    @(posedge apb_clk);
+    apb_penable <= 1;
+    do begin
+      @(posedge apb_clk);
+    end while (apb_pready !== 1'b1 && samples < 10000);
+    $display("read 0x%03h: data %h, error %b", address, apb_prdata, apb_pslverr);
+    if ($isunknown({apb_prdata, apb_pslverr})) begin
+      unknown++;
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+  endtask
+
+  // Every reset held over twenty cycles of the slowest clock, then released together. Checks
+  // start once the reset synchronizers and pipes have let go in every domain.
+  initial begin
+    #200;
+    rx_rst_n_0 = 1;
+    rx_rst_n_1 = 1;
+    rx_rst_n_2 = 1;
+    rx_rst_n_3 = 1;
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    #100;
+    checking = 1;
+    #500;
+    apb_read(12'h008);
+    apb_read(12'h000);
+    #500;
+    checking = 0;
+
+    $display("%0d samples, %0d with an unknown control output", samples, unknown);
+    if (unknown > 0 || samples == 0) begin
+      $error("control outputs unknown after reset");
+      $display("XPROP FAIL");
+    end else begin
+      $display("XPROP PASS");
+    end
+    $finish;
+  end
+
+endmodule
