@@ -1,0 +1,165 @@
+# The project's own checks beside sign-off, run with laypnr and Poppy
+
+BUILD ?= build
+PYTHON ?= python3
+ifndef SS_LIBERTY
+include tools/flow.mk
+endif
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_STAGE ?= routed
+CORNERS ?= SS FF
+LIBERTY_SS = $(SS_LIBERTY) $(SRAM_LIBERTY)
+LIBERTY_FF = $(subst _SS_,_FF_,$(SS_LIBERTY)) $(SRAM_LIBERTY)
+
+# Netlists and parasitics
+# Routed levels are read as sign-off wrote and extracted them, else as the flow left them.
+# Placed netlists are timed with ideal clocks and no parasitics.
+routed = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v $(BUILD)/$(1)/final.v) $(BUILD)/signoff/$(1)/layout/final.v)
+extracted = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final.spef) $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+ifeq ($(CHECK_STAGE),placed)
+netlist = $(BUILD)/$(1)/placed.v
+CHECK_PARASITICS = none
+CHECK_CLOCKS = ideal
+else
+netlist = $(call routed,$(1))
+CHECK_PARASITICS = spef
+CHECK_CLOCKS = propagated
+endif
+
+# A check passes only when its tool exits cleanly and the last line says PASS
+# $(1) log, $(2) name of the check as its last line gives it
+verdict = status=$$?; tail -n 1 $(1) | grep -qx '$(2) PASS.*' && test $$status -eq 0 || \
+	{ grep '^FAIL\|rror' $(1) | head -20; echo "$(2): failed, see $(1)"; exit 1; }
+
+# One timing session
+# $(1) script, $(2) mode, $(3) corner, $(4) log, $(5) netlists, SDC and clocks as variables
+timing_session = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBERTY="$(LIBERTY_$(3))" $(5) \
+	$(PNR_TOOL) -threads $(THREADS) -exit scripts/$(1).tcl > $(4) 2>&1
+
+design_inputs = CHECK_TOP_NETLIST=$(call netlist,gbx_top) CHECK_PORT_NETLIST=$(call netlist,gbx_port) \
+	CHECK_TOP_SPEF=$(call extracted,gbx_top,$(1)) CHECK_PORT_SPEF=$(call extracted,gbx_port,$(1)) \
+	CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=constraints/gbx_top.$(2).sdc
+
+.PHONY: checks flat-timing clock-report gray-report slvt-share scan-shift xprop checks-cases sim-netlists \
+	flat-timing-one clock-report-one gray-report-one
+
+checks: flat-timing clock-report gray-report slvt-share scan-shift xprop
+
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for mode in func shift; do for corner in $(CORNERS); do \
+	  $(MAKE) --no-print-directory -f tools/checks.mk flat-timing-one MODE=$$mode CORNER=$$corner \
+	    LOG=$(CHECKS_DIR)/flat_timing.$$mode.$$corner.log || failed=1; \
+	done; done; test $$failed -eq 0
+
+flat-timing-one:
+	@$(call timing_session,flat_timing,$(MODE),$(CORNER),$(LOG),$(call design_inputs,$(CORNER),$(MODE)) CHECK_CLOCKS=$(CHECK_CLOCKS)); \
+	  $(call verdict,$(LOG),FLAT TIMING)
+	@tail -n 1 $(LOG)
+
+# The trees are judged on propagated clocks even on placed netlists, so those fail
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for corner in $(CORNERS); do \
+	  $(MAKE) --no-print-directory -f tools/checks.mk clock-report-one CORNER=$$corner \
+	    LOG=$(CHECKS_DIR)/clock_report.$$corner.log || failed=1; \
+	done; test $$failed -eq 0
+
+clock-report-one:
+	@$(call timing_session,clock_report,func,$(CORNER),$(LOG),$(call design_inputs,$(CORNER),func) CHECK_CLOCKS=propagated); \
+	  $(call verdict,$(LOG),CLOCK TREES)
+	@tail -n 1 $(LOG)
+
+gray-report:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for corner in $(CORNERS); do \
+	  $(MAKE) --no-print-directory -f tools/checks.mk gray-report-one CORNER=$$corner \
+	    LOG=$(CHECKS_DIR)/gray_report.$$corner.log || failed=1; \
+	done; test $$failed -eq 0
+
+gray-report-one:
+	@$(call timing_session,gray_report,func,$(CORNER),$(LOG),$(call design_inputs,$(CORNER),func) CHECK_CLOCKS=$(CHECK_CLOCKS)); \
+	  $(call verdict,$(LOG),GRAY POINTERS)
+	@sed -n '/^bus /,/^buses:/p' $(LOG)
+
+slvt-share:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/slvt_share.py --level gbx_port $(call netlist,gbx_port) 4 --level gbx_top $(call netlist,gbx_top) 1 \
+	  > $(CHECKS_DIR)/slvt_share.log 2>&1; $(call verdict,$(CHECKS_DIR)/slvt_share.log,SLVT SHARE)
+	@cat $(CHECKS_DIR)/slvt_share.log
+
+# Netlist simulation
+# The kit's models exist in RVT only and have no delays, so the netlists are copied with every
+# cell as its RVT twin, and the flop models get 50 ps from clock to output. Without it a flop
+# behind a deeper clock branch takes its neighbour's new value in the same time step.
+SIM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog
+SIM_CELL_FILES = $(CHECKS_DIR)/cells/seq_delayed.v $(foreach group,AO INVBUF OA SIMPLE,$(SIM_MODELS)/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+	$(SIM_MODELS)/stdcell/empty.v $(SIM_MODELS)/fakeram7_256x34.v
+SIM_TOP ?= $(call netlist,gbx_top)
+SIM_PORT ?= $(call netlist,gbx_port)
+SIM_DIR ?= $(CHECKS_DIR)/sim
+
+$(CHECKS_DIR)/cells/seq_delayed.v: $(SIM_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(dir $@)
+	sed -E 's/^(\s*)buf \((QN?), /\1buf #0.05 (\2, /' $< > $@
+	grep -q 'buf #0.05 (QN' $@
+
+sim-netlists: $(CHECKS_DIR)/cells/seq_delayed.v
+	mkdir -p $(SIM_DIR)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SIM_TOP) > $(SIM_DIR)/gbx_top.v
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SIM_PORT) > $(SIM_DIR)/gbx_port.v
+
+poppy_run = poppy sim --timescale 1ns/1ps --threads $(THREADS) --top $(1) -I scripts -I $(SIM_DIR) scripts/$(1).sv \
+	$(SIM_DIR)/gbx_top.v $(SIM_DIR)/gbx_port.v $(foreach file,$(SIM_CELL_FILES),-v $(file)) -nospecify
+
+scan-shift: sim-netlists
+	$(PYTHON) scripts/scan_chains.py --top $(SIM_DIR)/gbx_top.v --port $(SIM_DIR)/gbx_port.v \
+	  --out $(SIM_DIR)/scan_chains.svh > $(SIM_DIR)/scan_chains.log 2>&1 || { cat $(SIM_DIR)/scan_chains.log; exit 1; }
+	$(call poppy_run,scan_shift_tb) > $(SIM_DIR)/scan_shift.log 2>&1; $(call verdict,$(SIM_DIR)/scan_shift.log,SCAN SHIFT)
+	@grep '^chain' $(SIM_DIR)/scan_shift.log; tail -n 1 $(SIM_DIR)/scan_shift.log
+
+xprop: sim-netlists
+	$(call poppy_run,xprop_tb) > $(SIM_DIR)/xprop.log 2>&1; $(call verdict,$(SIM_DIR)/xprop.log,XPROP)
+	@tail -n 2 $(SIM_DIR)/xprop.log
+
+# Bad inputs
+# Each check must fail on its case. The timing cases are a small top and partition whose
+# partition registers sit behind a ten-buffer clock branch and whose Gray bit 1 is ten
+# buffers late. The scan and reset cases are planted in copies of the placed netlists: a
+# scan flop whose scan enable is tied low, and an output valid flop that loads its own output.
+CASES = tests/cases/checks
+CASES_DIR = $(CHECKS_DIR)/cases
+case_inputs = CHECK_TOP_NETLIST=$(CASES)/timing_top.v CHECK_PORT_NETLIST=$(CASES)/timing_port_$(1).v \
+	CHECK_SDC=$(CASES)/timing.sdc CHECK_PARASITICS=none CHECK_CLOCKS=propagated
+expect_pass = $(call timing_session,$(1),func,SS,$(CASES_DIR)/$(1).$(2).log,$(call case_inputs,$(2))); \
+	$(call verdict,$(CASES_DIR)/$(1).$(2).log,$(3))
+expect_fail = ! $(call timing_session,$(1),func,SS,$(CASES_DIR)/$(1).$(2).log,$(call case_inputs,$(2))) && \
+	grep -q '^FAIL .*$(4)' $(CASES_DIR)/$(1).$(2).log && tail -n 1 $(CASES_DIR)/$(1).$(2).log | grep -q '^$(3) FAIL'
+
+checks-cases: $(CHECKS_DIR)/cells/seq_delayed.v
+	mkdir -p $(CASES_DIR)
+	$(call expect_pass,flat_timing,good,FLAT TIMING)
+	$(call expect_fail,flat_timing,late,FLAT TIMING,port registers)
+	$(call expect_pass,clock_report,good,CLOCK TREES)
+	$(call expect_fail,clock_report,late,CLOCK TREES,core_clk skew)
+	$(call expect_pass,gray_report,good,GRAY POINTERS)
+	$(call expect_fail,gray_report,late,GRAY POINTERS,write_gray: spread)
+	! CHECK_PARASITICS=spef CHECK_TOP_SPEF=$(CASES)/timing_top.spef CHECK_PORT_SPEF=$(CASES)/timing_port.spef \
+	  $(call timing_session,flat_timing,func,SS,$(CASES_DIR)/partial_spef.log,$(call case_inputs,good) CHECK_PARASITICS=spef)
+	grep -q 'parasitics do not cover' $(CASES_DIR)/partial_spef.log
+	! $(PYTHON) scripts/slvt_share.py --level gbx_port $(CASES)/slvt_over.v 1 > $(CASES_DIR)/slvt_share.log
+	grep -q '^FAIL gbx_port: SLVT' $(CASES_DIR)/slvt_share.log
+	perl -0777 -pe 's/(\\u_eb\.write_gray\[0\]\$$\S*\s+\([^;]*?\.SE\()[^)]+\)/$${1}1'"'"'b0)/' \
+	  $(BUILD)/gbx_port/placed.v > $(CASES_DIR)/port_scan_enable_low.v
+	! cmp -s $(BUILD)/gbx_port/placed.v $(CASES_DIR)/port_scan_enable_low.v
+	! $(MAKE) --no-print-directory -f tools/checks.mk scan-shift CHECK_STAGE=placed SIM_DIR=$(CASES_DIR)/scan \
+	  SIM_PORT=$(CASES_DIR)/port_scan_enable_low.v > $(CASES_DIR)/scan_shift.log 2>&1
+	grep -q '^SCAN SHIFT FAIL' $(CASES_DIR)/scan/scan_shift.log
+	perl -0777 -pe 's/(\\u_core\.u_reader\.out0_valid\$$\S*\s+\([^;]*?\.QN\(([^)]+)\)[^;]*?\.D\()[^)]+\)/$${1}$${2})/' \
+	  $(BUILD)/gbx_top/placed.v > $(CASES_DIR)/top_valid_unreset.v
+	! cmp -s $(BUILD)/gbx_top/placed.v $(CASES_DIR)/top_valid_unreset.v
+	! $(MAKE) --no-print-directory -f tools/checks.mk xprop CHECK_STAGE=placed SIM_DIR=$(CASES_DIR)/xprop \
+	  SIM_TOP=$(CASES_DIR)/top_valid_unreset.v > $(CASES_DIR)/xprop.log 2>&1
+	grep -q '^XPROP FAIL' $(CASES_DIR)/xprop/xprop.log
+	@echo "every check failed on its bad input"
