@@ -106,4 +106,9 @@ module gbx_apb_bridge (
 
   assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $rose(bus_req) |-> !$past(ack_seen));
 
+  // Request fields hold
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) bus_req && $past(bus_req) |-> $stable(bus_addr));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) bus_req && $past(bus_req) |-> $stable(bus_write));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) bus_req && $past(bus_req) |-> $stable(bus_wdata));
+
 endmodule

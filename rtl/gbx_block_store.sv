@@ -125,9 +125,10 @@ module gbx_block_store (
     end
   end
 
-  // Never a read and a write on one bank
+  // Bank conflicts
   for (genvar b = 0; b < 8; b++) begin : gen_bank_check
     assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(read_enable[b] && bank_write[b]));
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $onehot0({offer[3][b], offer[2][b], offer[1][b], offer[0][b]}));
   end
 
 endmodule

@@ -211,4 +211,27 @@ module gbx_elastic_buffer #(
     end
   end
 
+  // Checks
+  // The holds are unknown until their first assertion after power-up, so each side's
+  // assertions start only once its own hold has been seen low
+  logic write_checks_on = 1'b0;
+  logic read_checks_on = 1'b0;
+
+  always_ff @(posedge write_clk) begin
+    if (!write_hold_n) begin
+      write_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_hold_n) begin
+      read_checks_on <= 1'b1;
+    end
+  end
+
+  // Gray pointers step one bit
+  // A hold clears a pointer in one step, so each check skips the first cycle after its hold
+  assert property (@(posedge write_clk) disable iff (!write_checks_on || write_hold_n !== 1'b1) $past(write_hold_n) |-> $onehot0(write_gray ^ $past(write_gray)));
+  assert property (@(posedge read_clk) disable iff (!read_checks_on || read_hold_n !== 1'b1) $past(read_hold_n) |-> $onehot0(read_gray ^ $past(read_gray)));
+
 endmodule

@@ -174,4 +174,7 @@ module gbx_reader (
   // Both outputs carry the same word sequence
   assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) out0_valid == out1_valid);
 
+  // Index parity at the pins
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $past(read_issue) |-> $past(read_index[0]) == pin_parity);
+
 endmodule

@@ -282,6 +282,7 @@ module gbx_regfile (
 
   for (genvar p = 0; p < 4; p++) begin : g_stat_check
     assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $rose(stat_req[p]) |-> !$past(stat_ack[p]));
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) stat_req[p] && $past(stat_req[p]) |-> $stable(stat_addr[p]));
   end
 
 endmodule

@@ -298,4 +298,8 @@ module gbx_write_window #(
         && $past(!free_after[b], 7)));
   end
 
+  // Take spacing
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) eb_ready |-> !$past(eb_ready));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) eb_ready |-> eb_valid);
+
 endmodule
