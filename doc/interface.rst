@@ -311,6 +311,13 @@ specification, in its section Clocks and resets.
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and the bridge's request is
        low. The register file and the core keep running.
 
+``core_rst_n`` must stay low for at least 30 ns (three ``apb_clk`` periods). The bridge can
+take up to about 30 ns to drop a request that was under way when the reset fell, and a
+shorter pulse can let the register file see that request again after the reset and repeat a
+write. A sweep of pulse widths in four-state simulation showed the repeat for pulses of
+22 ns or less and never from 23 ns, without metastability or wire delay, so the rule keeps a
+margin of about 7 ns.
+
 Requests that meet
 ==================
 

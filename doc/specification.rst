@@ -664,7 +664,10 @@ streams, the register writes and the clock offsets and gives the expected output
 register values. The testbench is self-checking, written from this specification by someone
 other than the RTL's author, and has its own copy of the CRC. It drives the ports only and
 overrides no parameter. Overhead spacing is shortened through ``OH_REPEAT`` (most runs use R
-= 1 or 2, a multiframe of 3.6 us or 6.9 us), which keeps every run under 50,000 core cycles.
+= 1 or 2, a multiframe of 3.6 us or 6.9 us). The three skew runs, which are the sustained test
+of the deliverables, each end under 50,000 core cycles. The workload run measures its figure
+over 2,400 periods of 64 cycles (153,600 cycles), so that the latency of the first word moves
+the rounded figure by less than half a block per thousand cycles.
 
 Bench runs
 ----------
@@ -752,7 +755,14 @@ model follows the bank schedule cycle by cycle at the SRAM pins, with the write 
 staging, the offers and the reader. Both check that no block is read before it is written or
 after it is overwritten, that blocks leave in index order and that nothing deadlocks. Each
 model states its size and what it leaves out, and each counterexample becomes a bench
-test.
+test. The document Protocol models gives both models, their results and the
+rules they settled, which this specification follows: the start window counts core cycles,
+blocks from a port that is not locked or not yet started are taken and dropped, a window may
+take block j only while j is less than the reader's next index plus 480, and a staging entry
+written in a cycle may take a new block at the end of that cycle. One counterexample of the
+message model (the first words of a port arriving before its ``port_locked`` rises) cannot be
+reached from the ports in this design, because the lock reaches the aligner about five cycles
+before the word with the multiframe start does.
 
 Mutants, coverage and gate-level runs
 -------------------------------------
@@ -760,9 +770,10 @@ Mutants, coverage and gate-level runs
 Sign-off draws mutants from the RTL, and the runs must catch 26 of 30 over all modules and 14
 of 20 in control logic. Together the runs must reach 90% of the RTL's lines and branches. A
 parity error cannot be caused from the ports, because the reader reads only words that were
-written, so the parity branch is excluded from coverage with that reason and checked by a
-short bounded proof of the read lane with the SRAM data left free. Every run also passes on
-the synthesized and on the final netlist, from three random starts and from all ones.
+written. The testbench's model of the SRAM macro therefore flips a stored bit on request, in
+every bank and in both halves, and the ``errors`` run checks the error block and the counter
+of each bank. Every run also passes on the synthesized and on the final netlist, from three
+random starts and from all ones.
 
 Own scripts
 -----------
