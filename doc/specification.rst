@@ -716,7 +716,9 @@ any assertion.
    * - ``errors``
      - CRC errors, block 1 misses and OMF errors on each port. Counters, fields taken only
        from good frames, and an inverted CRC on output 0's frame that matches a bad frame
-       on port 0.
+       on port 0. Parity faults in every bank. Rx clocks 20% fast for several ring wraps at
+       the full take rate, and a late port paused word by word until it is 480 blocks
+       behind and the alignment drops.
    * - ``lock_loss``
      - Port 3 loses frame lock (five corrupted block 1s) and regains it, a one-block slip
        on port 1, skew beyond the 400-cycle limit, and R changed while all ports are

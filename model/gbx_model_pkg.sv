@@ -347,6 +347,11 @@ package gbx_model_pkg;
     longint synced_words = 0;
     longint words_checked = 0;
     longint overhead_words = 0;
+
+    // Port blocks seen in order at the outputs, and those missing from their place
+    longint blocks_checked = 0;
+    longint blocks_missed = 0;
+
     int failures = 0;
     string last_failure;
 
@@ -577,6 +582,8 @@ package gbx_model_pkg;
         if (check_pair(next_position, words, frame_starts, continuation_message)) begin
           if (source[0].is_overhead(next_position)) begin
             overhead_words++;
+          end else begin
+            blocks_checked += 4;
           end
           next_position++;
           synced_words++;
@@ -584,6 +591,9 @@ package gbx_model_pkg;
         end
         if (!restart_allowed && !relaxed) begin
           fail(continuation_message);
+          if (!source[0].is_overhead(next_position)) begin
+            blocks_missed += 4;
+          end
           next_position++;
           return;
         end

@@ -171,6 +171,7 @@ module gbx_tb;
       end else begin
         pcs_valid[port] = 1'b1;
         pcs_data[port] = source[port].next_word();
+        note_multiframe_start(port, source[port].position - 2);
       end
       edge_time += rx_period[port] / 2.0;
     end
@@ -178,6 +179,36 @@ module gbx_tb;
 
   function automatic void set_ppm(int port, real ppm);
     rx_period[port] = RX_PERIOD_NS / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  // Arrival of every multiframe start on every port, keyed by 4 * multiframe + port. The
+  // second block of a word is taken to arrive half an rx period after the first.
+  real start_time [longint];
+
+  function automatic void note_multiframe_start(int port, longint first);
+    longint multiframe_blocks;
+    multiframe_blocks = source[port].multiframe_blocks();
+    for (longint k = first; k < first + 2; k++) begin
+      if (k >= 0 && k % multiframe_blocks == 0) begin
+        start_time[4 * (k / multiframe_blocks) + port] = $realtime + real'(k - first) * rx_period[port] / 2.0;
+      end
+    end
+  endfunction
+
+  // Time between the earliest and the latest port at a multiframe start that all have sent
+  function automatic real skew_at(longint multiframe);
+    real earliest;
+    real latest;
+    earliest = 1.0e12;
+    latest = -1.0e12;
+    for (int port = 0; port < 4; port++) begin
+      if (!start_time.exists(4 * multiframe + port)) begin
+        return -1.0;
+      end
+      earliest = start_time[4 * multiframe + port] < earliest ? start_time[4 * multiframe + port] : earliest;
+      latest = start_time[4 * multiframe + port] > latest ? start_time[4 * multiframe + port] : latest;
+    end
+    return latest - earliest;
   endfunction
 
   // Output monitor
@@ -755,25 +786,65 @@ module gbx_tb;
     end
   endtask
 
-  // 300 ns between the earliest and the latest port
+  // Data positions below position k
+  function automatic longint data_below(longint k);
+    return k - (k + source[0].period() - 1) / source[0].period();
+  endfunction
+
+  // The closing reads take about 500 core cycles, so the sustained part stops here to end the
+  // run below 48,000.
+  localparam longint SKEW_END_CYCLE = 47300;
+
+  // Sustained traffic from an alignment with 300 ns between the earliest and the latest port
   task automatic test_skew(real ppm [4], real skew [4], bit [3:0] odd = 4'b0000);
-    longint end_cycle;
+    real aligned_skew;
+    longint aligned_cycle;
+    longint steps;
+    longint target;
+    longint overdue;
+    longint lost;
+    longint last_multiframe;
     for (int port = 0; port < 4; port++) begin
       set_ppm(port, ppm[port]);
     end
     build_sources(skew, 1200.0, odd);
     bring_up(0);
     wait_aligned(1, 16000.0);
-    end_cycle = 43000;
-    while (core_cycle < end_cycle) begin
-      run_traffic(4000.0);
+    aligned_cycle = core_cycle;
+    aligned_skew = skew_at(model.align_multiframe);
+    $display("skew: aligned on multiframe %0d at cycle %0d with %0.2f ns between the earliest and the latest port",
+             model.align_multiframe, aligned_cycle, aligned_skew);
+    if (aligned_skew < 300.0 || aligned_skew > 305.0) begin
+      fail($sformatf("skew at alignment %0.2f ns, expected 300 to 305 ns", aligned_skew));
     end
+
+    // Sustained part in even steps of at most 4000 cycles
+    steps = (SKEW_END_CYCLE - core_cycle + 3999) / 4000;
+    for (longint step = steps; step > 0; step--) begin
+      run_traffic(real'(SKEW_END_CYCLE - core_cycle) / real'(step) * core_period);
+    end
+
+    // Every block that all ports had sent by now must leave in order
+    target = oldest_position() - 2;
+    for (int tries = 0; tries < 100 && model.next_position <= target; tries++) begin
+      wait_core(4);
+    end
+    overdue = model.next_position > target ? 0 : data_below(target + 1) - data_below(model.next_position);
+    lost = model.blocks_missed + 4 * overdue;
+    last_multiframe = source[0].frame_of(oldest_position()) / MULTIFRAME_FRAMES;
+    $display("skew: %0d blocks checked over %0d cycles from alignment, %0d lost, %0d words per output, longest gap %0d cycles",
+             model.blocks_checked, core_cycle - aligned_cycle, lost, valid_words, longest_gap);
+    $display("skew: %0.2f ns between the earliest and the latest port at multiframe %0d", skew_at(last_multiframe),
+             last_multiframe);
+    if (lost != 0) begin
+      fail($sformatf("%0d blocks lost (%0d out of place, %0d positions overdue)", lost, model.blocks_missed, overdue));
+    end
+
     expect_read(ALIGN_LOSS, 0);
     expect_read(STATUS, 32'h1F);
     for (int port = 0; port < 4; port++) begin
       expect_status(port, ST_EB_OVERFLOW, 0);
     end
-    $display("skew: %0d words per output delivered in order, longest gap %0d cycles", valid_words, longest_gap);
   endtask
 
   // Every rx clock 20% fast for a while, which no PHY does, so that each window takes a word
@@ -1204,6 +1275,12 @@ module gbx_tb;
     apb_write(OH_REPEAT, 1);
     run_traffic(1000.0);
     expect_read(ALIGN_LOSS, 0);
+
+    // Ring wraps at the full take rate
+    full_take_rate(1200.0);
+
+    // Port 2 is the latest by 90 ns, so its first pause is longer to bring the ports near a ring apart
+    hold_reader_until_drop(2, 150);
   endtask
 
   task automatic test_lock_loss();
@@ -1569,8 +1646,8 @@ module gbx_tb;
       pcs_data[port] = '0;
     end
     case (test_name)
-      "calendar", "errors", "apb_reset": watchdog_ns = 40000.0;
-      "core_reset": watchdog_ns = 60000.0;
+      "calendar", "apb_reset": watchdog_ns = 40000.0;
+      "core_reset", "errors": watchdog_ns = 60000.0;
       "traffic": watchdog_ns = 100000.0;
       "skew_fast", "skew_slow", "skew_split": watchdog_ns = 70000.0;
       "rx_reset": watchdog_ns = 90000.0;
@@ -1598,17 +1675,17 @@ module gbx_tb;
         ppm = '{100.0, 100.0, 100.0, 100.0};
         skew = '{0.0, 300.0, 112.5, 205.3};
         test_skew(ppm, skew, 4'b1111);
-        full_take_rate(1200.0);
       end
       "skew_slow": begin
         ppm = '{-100.0, -100.0, -100.0, -100.0};
         skew = '{0.0, 300.0, 112.5, 205.3};
         test_skew(ppm, skew);
-        hold_reader_until_drop(1, 70);
       end
       "skew_split": begin
+        // Ports 2 and 3 gain about 0.7 ns on ports 0 and 1 every multiframe, so port 2 starts
+        // 304 ns late to be just over 300 ns late at the alignment on the third start.
         ppm = '{-100.0, -100.0, 100.0, 100.0};
-        skew = '{0.0, 4.0, 300.0, 296.0};
+        skew = '{0.0, 4.0, 304.0, 296.0};
         test_skew(ppm, skew);
       end
       "rx_reset": test_rx_reset();
