@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 
 SIM_RTL ?= rtl/gbx_pkg.sv $(filter-out rtl/gbx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_BENCH ?= model/gbx_model_pkg.sv tb/gbx_bench_pkg.sv tb/gbx_tb.sv tb/models/fakeram7_256x34.sv
-SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS ?= $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 SIM_SOURCES := $(SIM_RTL) $(SIM_BENCH)
 SIM_PLUSARGS = +test=$(TEST) +period_ns=1
 
@@ -19,7 +19,7 @@ sim_verdict = status=$$?; tail -n 1 $(1) | grep -qx 'BENCH PASS' && test $$statu
 
 sim: $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)/poppy
-	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top gbx_tb $(SIM_SOURCES) -v $(SIM_CELLS) \
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top gbx_tb $(SIM_SOURCES) $(addprefix -v ,$(SIM_CELLS)) \
 	  $(SIM_PLUSARGS) > $(SIM_DIR)/poppy/$(TEST).log 2>&1; $(call sim_verdict,$(SIM_DIR)/poppy/$(TEST).log)
 
 sim-all:
@@ -28,7 +28,7 @@ sim-all:
 $(SIM_DIR)/verilator/gbx_tb: $(SIM_SOURCES)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --timescale 1ns/1ps --top-module gbx_tb -Mdir $(SIM_DIR)/verilator -o gbx_tb \
-	  $(SIM_SOURCES) -v $(SIM_CELLS)
+	  $(SIM_SOURCES) $(addprefix -v ,$(SIM_CELLS))
 
 sim-verilator: $(SIM_DIR)/verilator/gbx_tb
 	$(SIM_DIR)/verilator/gbx_tb $(SIM_PLUSARGS) > $(SIM_DIR)/verilator/$(TEST).log 2>&1; \
