@@ -28,10 +28,12 @@ $(BUILD)/$(1)/synth.v: $(RTL_FILES) $(SDC_$(1)) $(2) tools/synth.tcl
 endef
 
 # Place and route of one level through the stock flow, from our netlist
-ORFS_RESULTS = $(abspath $(BUILD))/$(1)/orfs/results/asap7/$(1)/base
+ORFS_RESULTS = $(abspath $(BUILD))/$(1)/orfs/results/asap7/$(1)/$(or $(2),base)
+PNR_HOOKS_gbx_top = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/pnr_parts.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
-  REPO_DIR=$(CURDIR) SDC_FILE=$(SDC_$(1)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) $(ORFS_ARGS) \
+  REPO_DIR=$(CURDIR) SDC_FILE=$(SDC_$(1)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
+  $(PNR_HOOKS_$(1)) $(ORFS_ARGS) \
   -o $(call ORFS_RESULTS,$(1))/1_1_yosys_canonicalize.rtlil
 
 write_def = ODB_FILE=$(call ORFS_RESULTS,$(1))/$(2).odb DEF_FILE=$(BUILD)/$(1)/$(3).def \
@@ -40,13 +42,25 @@ write_def = ODB_FILE=$(call ORFS_RESULTS,$(1))/$(2).odb DEF_FILE=$(BUILD)/$(1)/$
 write_netlist = ODB_FILE=$(call ORFS_RESULTS,$(1))/$(2).odb VERILOG_FILE=$(BUILD)/$(1)/$(3).v \
   $(PNR_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(BUILD)/$(1)/write_$(3)_netlist.log
 
+# The hand-off files of a finished layout, with the pin shapes drawn on their metal
+# $(1) level, $(2) results folder
+define hand_off
+	cp $(2)/6_final.odb $(BUILD)/$(1)/final.odb
+	cp $(2)/6_final.def $(BUILD)/$(1)/final.def
+	cp $(2)/6_final.v $(BUILD)/$(1)/final.v
+	cp $(2)/6_final.sdc $(BUILD)/$(1)/final.sdc
+	cp $(2)/6_final.spef $(BUILD)/$(1)/final.spef
+	$(KLAYOUT) -zz -rd input=$(2)/6_final.gds -rd output=$(BUILD)/$(1)/final.gds \
+	  -r flow/common/pin_metal.py > $(BUILD)/$(1)/pin_metal.log 2>&1
+endef
+
 define pnr_rules
 $(call ORFS_RESULTS,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth.v $(SDC_$(1))
 	mkdir -p $(call ORFS_RESULTS,$(1))
 	cp $(BUILD)/$(1)/synth.v $(call ORFS_RESULTS,$(1))/1_2_yosys.v
 	cp $(SDC_$(1)) $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-congestion \
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-eco $(1)-congestion \
   $(1)-clean-floorplan $(1)-clean-place $(1)-clean-cts $(1)-clean-route
 $(1)-clean-floorplan: $(1)-clean-place
 	$(call ORFS,$(1)) clean_floorplan
@@ -79,13 +93,17 @@ $(1)-route: $(1)-grt
 
 $(1)-final: $(1)-route
 	$(call ORFS,$(1)) finish
-	cp $(call ORFS_RESULTS,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
-	cp $(call ORFS_RESULTS,$(1))/6_final.def $(BUILD)/$(1)/final.def
-	cp $(call ORFS_RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
-	cp $(call ORFS_RESULTS,$(1))/6_final.sdc $(BUILD)/$(1)/final.sdc
-	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
-	$(KLAYOUT) -zz -rd input=$(call ORFS_RESULTS,$(1))/6_final.gds -rd output=$(BUILD)/$(1)/final.gds \
-	  -r flow/common/pin_metal.py > $(BUILD)/$(1)/pin_metal.log 2>&1
+	$(call hand_off,$(1),$(call ORFS_RESULTS,$(1)))
+
+# The ECO starts from the routed database and sign-off's parasitics of it, and finishes in a
+# flow variant of its own, so that the routed database stays as it was
+$(1)-eco:
+	mkdir -p $(call ORFS_RESULTS,$(1),eco)
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SPEF_DIR=$(abspath $(or $(ECO_SPEF_DIR),$(BUILD)/signoff/$(1)/parasitics)) ECO_RESULTS=$(call ORFS_RESULTS,$(1),eco) \
+	  > $(BUILD)/$(1)/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco.log; exit 1)
+	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	$(call hand_off,$(1),$(call ORFS_RESULTS,$(1),eco))
 
 $(1)-congestion: $(1)-place
 	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=congestion \
