@@ -13,14 +13,14 @@ KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LEFS_gbx_port = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LEFS_gbx_top  = $(LEFS_gbx_port) $(KIT_LEF)/fakeram7_256x34.lef $(BUILD)/gbx_port/gbx_port.lef
 
-.PHONY: all synth floorplan place images check model ci signoff
+.PHONY: all synth floorplan place route images check model ci signoff
 all: place
 
 include tools/flow.mk
 
 $(eval $(call synth_rules,gbx_port,,))
 $(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port))
-$(eval $(call abstract_rules,gbx_port))
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call pnr_rules,$(level))))
 
 # The top is built against the routed partition's views, written again whenever the partition is
@@ -34,10 +34,11 @@ gbx_top-floorplan: $(PORT_VIEWS)
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
+route: gbx_port-views gbx_top-final
 
 # Floorplan and scan targets on the placed design
 define check_rules
-.PHONY: $(1)-check $(1)-image
+.PHONY: $(1)-check $(1)-image $(1)-final-image
 $(1)-check: $(1)-place
 	$(PYTHON) scripts/check_floorplan.py $(1) --floorplan $(BUILD)/$(1)/floorplan.def \
 	  --placed $(BUILD)/$(1)/placed.def --config flow/$(1)/config.mk $(if $(filter gbx_top,$(1)),--lef $(BUILD)/gbx_port/gbx_port.lef)
@@ -46,6 +47,11 @@ $(1)-image: $(1)-place
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/placed.def \
 	  IMAGE_FILE=$(BUILD)/$(1)/placed.png IMAGE_RESOLUTION=0.05 \
 	  openroad -exit flow/common/save_image.tcl > $(BUILD)/$(1)/image.log 2>&1
+
+$(1)-final-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/final.def \
+	  IMAGE_FILE=$(BUILD)/$(1)/final.png IMAGE_RESOLUTION=0.05 \
+	  openroad -exit flow/common/save_image.tcl > $(BUILD)/$(1)/final_image.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
@@ -69,7 +75,23 @@ else
 ci: check-cases gbx_port-check
 endif
 
-# Routing, the hand-off views and sign-off are not in the flow yet, so this target fails
-signoff: place check
-	@echo "signoff: the flow stops after placement; routing and sign-off are not built yet"
-	@false
+# Sign-off of both levels, built from the netlists up
+# The partition is routed and its views written before the top is built on them. Every
+# sign-off run and the project's own checks are run even after one of them fails, and the
+# target fails at the end. Levels named in ECO_LEVELS get the timing ECO on the parasitics
+# of a first sign-off run before their final one.
+SIGNOFF_JOBS ?= 8
+ECO_LEVELS   ?=
+signoff:
+	$(MAKE) gbx_port-views
+	$(MAKE) gbx_top-final
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  if echo " $(ECO_LEVELS) " | grep -q " $$level "; then \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only parasitics || failed="$$failed $$level-parasitics"; \
+	    $(MAKE) $$level-eco || failed="$$failed $$level-eco"; \
+	  fi; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) -f tools/checks.mk checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

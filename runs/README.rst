@@ -1,35 +1,47 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is at the slow corner (SS,
-0.63 V, 100 C) with 5% on-chip variation and the clock uncertainties, on placement estimates
-with ideal clocks, so it is the placed figure and not a sign-off one. Hold is not judged
-before the clock tree. Overflow is the global router's estimate on the placed design, and no
-run has been routed yet, so there is no DRC count. Area is the placed standard-cell and block
-area as the flow reports it (n/r where it was not recorded). Records of the runs are in the
-files named in the first column.
+Each row is one run of the flow that decided something. Up to run 011 the figures are the
+placed ones: slack at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and the
+clock uncertainties, on placement estimates with ideal clocks, and overflow from the global
+router's estimate. From run 012 on, rows marked sign-off give the worst slack over both modes
+and all three corners as sign-off extracted and timed the routed layout, and rows of a flow
+stage give the flow's own estimate at that stage. Hold is not judged before the clock tree.
+DRC is the router's count after detailed routing. Area is the standard-cell and block area as
+the flow or sign-off reports it (n/r where it was not recorded). Records of the runs are in
+the files named in the first column.
 
-=================================  ========  =========  ===========  ========  ==========  =====  ==============
-Run                                Level     Stage      WNS (ps)     TNS (ps)  Overflow    DRC    Area (um2)
-=================================  ========  =========  ===========  ========  ==========  =====  ==============
-001-partition-first-synthesis      gbx_port  synthesis  +15 (est.)   0         n/a         n/a    1515
-002-scan-swap-drops-exceptions     gbx_port  placement  -217.8       -5676     none        n/a    1850
-002-scan-swap-drops-exceptions     gbx_port  placement  +117.3       0         none        n/a    n/r
-003-top-rows-under-keepout         gbx_top   placement  failed       n/a       n/a         n/a    n/a
-004-top-placement-repair           gbx_top   placement  -248.7       -2496     not run     n/a    n/r
-004-top-placement-repair           gbx_top   placement  +23.4        0         not run     n/a    n/r
-005-weak-full-adders               gbx_port  placement  +155.4       0         none        n/a    1865
-005-weak-full-adders               gbx_top   placement  +7.7         0         0 (1)       n/a    23467
-006-top-reset-pins-unconstrained   gbx_top   placement  check fails  0         0 (1)       n/a    23467
-007-rails-inside-die               gbx_port  placement  +125.7       0         none        n/a    1861
-007-rails-inside-die               gbx_top   placement  -5.1         -5.1      0 (2)       n/a    23749
-008-window-regions                 gbx_top   placement  +20.0        0         not run     n/a    23729
-009-placement-repair-margin        gbx_port  placement  +156.1       0         none        n/a    1863
-009-placement-repair-margin        gbx_top   placement  +106.4       0         0 (3)       n/a    23694
-010-partition-strap-pitch          gbx_port  placement  +156.4       0         1 edge      n/a    1863
-010-partition-strap-pitch          gbx_top   placement  +97.1        0         not run     n/a    23728
-011-rx-clock-roots                 gbx_top   placement  +97.1        0         not run     n/a    23751
-=================================  ========  =========  ===========  ========  ==========  =====  ==============
+==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
+Run                                 Level     Stage         WNS (ps)     TNS (ps)  Hold (ps)  Overflow        DRC  Area (um2)
+==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
+001-partition-first-synthesis       gbx_port  synthesis     +15 (est.)   0         n/a        n/a             n/a  1515
+002-scan-swap-drops-exceptions      gbx_port  placement     -217.8       -5676     n/a        none            n/a  1850
+002-scan-swap-drops-exceptions      gbx_port  placement     +117.3       0         n/a        none            n/a  n/r
+003-top-rows-under-keepout          gbx_top   placement     failed       n/a       n/a        n/a             n/a  n/a
+004-top-placement-repair            gbx_top   placement     -248.7       -2496     n/a        not run         n/a  n/r
+004-top-placement-repair            gbx_top   placement     +23.4        0         n/a        not run         n/a  n/r
+005-weak-full-adders                gbx_port  placement     +155.4       0         n/a        none            n/a  1865
+005-weak-full-adders                gbx_top   placement     +7.7         0         n/a        0 (1)           n/a  23467
+006-top-reset-pins-unconstrained    gbx_top   placement     check fails  0         n/a        0 (1)           n/a  23467
+007-rails-inside-die                gbx_port  placement     +125.7       0         n/a        none            n/a  1861
+007-rails-inside-die                gbx_top   placement     -5.1         -5.1      n/a        0 (2)           n/a  23749
+008-window-regions                  gbx_top   placement     +20.0        0         n/a        not run         n/a  23729
+009-placement-repair-margin         gbx_port  placement     +156.1       0         n/a        none            n/a  1863
+009-placement-repair-margin         gbx_top   placement     +106.4       0         n/a        0 (3)           n/a  23694
+010-partition-strap-pitch           gbx_port  placement     +156.4       0         n/a        1 edge          n/a  1863
+010-partition-strap-pitch           gbx_top   placement     +97.1        0         n/a        not run         n/a  23728
+011-rx-clock-roots                  gbx_top   placement     +97.1        0         n/a        not run         n/a  23751
+012-partition-trees-and-shift-hold  gbx_port  sign-off      +126.3       0         -117.5     6 edges (4)     0    2260
+012-partition-trees-and-shift-hold  gbx_port  sign-off      +140.8       0         +2.1       5 edges (4)     0    2201
+013-top-row-halo                    gbx_top   placement     -188.1       -1575     n/a        not run         n/a  n/r
+013-top-row-halo                    gbx_top   placement     +169.6       0         n/a        not run         n/a  n/r
+014-top-crosstalk-buffers           gbx_top   global route  failed       n/a       n/a        133% (5)        n/a  n/r
+014-top-crosstalk-buffers           gbx_top   global route  +112.3       0         +19.9      1575 edges (4)  n/a  n/r
+015-sram-stack-gap                  gbx_top   detail route  +112.3       0         +19.9      1575 edges (4)  10   n/r
+015-sram-stack-gap                  gbx_top   detail route  +73.3        0         +19.5      1161 edges (4)  0    n/r
+016-top-trees-and-strip-shorts      gbx_top   global route  n/a          n/a       -10.5      failed (6)      n/a  n/r
+016-top-trees-and-strip-shorts      gbx_top   detail route  +84.9        0         +2.6       2968 edges (4)  29   24736
+==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
 one of them still has free tracks.
@@ -39,3 +51,11 @@ placement check fails as in run 006, so this top was placed with the report alon
 
 (3) 897 edges over the adjusted capacity by 1015 tracks, every one with free tracks. Placed
 with the report alone, as in (2).
+
+(4) Global-routing edges over the adjusted capacity, all with free tracks.
+
+(5) The repair at global route added 12,295 buffers, and the incremental route stopped
+with GRT-0232 at 133% of the tracks.
+
+(6) Run 10: hold repair after global routing could not close the scan links between
+windows and the incremental route stopped with GRT-0232.

@@ -17,10 +17,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   set iterm [$inst findITerm clk]
   if {[$iterm getNet] != "NULL"} {
     set clocks [lmap clock [get_property [get_pins [$inst getName]/clk] clocks] {get_name $clock}]
-    lappend ::sram_clock_pins $iterm [lsort $clocks]
+    lappend ::sram_clock_pins $iterm [lsort $clocks] [[$iterm getNet] getName]
     $iterm disconnect
   }
 }
 if {[llength $::sram_clock_pins] > 0} {
-  utl::info FLW 970 "[expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins held back from the tree"
+  utl::info FLW 970 "[expr {[llength $::sram_clock_pins] / 3}] SRAM clock pins held back from the tree"
 }

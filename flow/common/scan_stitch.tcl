@@ -63,6 +63,17 @@ proc serpentine {insts} {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Flops behind one clock gate stay together in the chain, in the order in which the
+# serpentine first meets them, so that few scan links cross between gated branches of the
+# tree, whose skew makes such links hold misses
+proc keep_gates {ordered} {
+  set groups {}
+  foreach inst $ordered {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # A chain must not end on a synchronizer stage, so the last plain flop is moved to the end
 proc safe_end {chain} {
   for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
@@ -121,6 +132,9 @@ foreach {clock count} $::env(SCAN_CHAINS) {
   dict unset domains $clock
 
   set ordered [serpentine $flops]
+  if {[info exists ::env(SCAN_KEEP_GATES)] && $::env(SCAN_KEEP_GATES)} {
+    set ordered [keep_gates $ordered]
+  }
   set total [llength $ordered]
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $total / $count}]

@@ -12,7 +12,12 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth.v
 export SDC_FILE           ?= $(REPO_DIR)/constraints/gbx_top.func.sdc
 export FLOW_SDC            = $(SDC_FILE)
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(REPO_DIR)/build/gbx_port/gbx_port.lef
-export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(REPO_DIR)/build/gbx_port/gbx_port_slow.lib
+# A session of one corner (CORNER without CORNERS) takes the partition's view of that corner
+PORT_VIEW_WC = slow
+PORT_VIEW_TC = typical
+PORT_VIEW_BC = fast
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+  $(REPO_DIR)/build/gbx_port/gbx_port_$(PORT_VIEW_$(CORNER)).lib
 
 # Libraries, slow corner
 export CORNER       = WC
@@ -57,6 +62,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/clock_roots.tcl
 export POST_GLOBAL_PLACE_TCL        = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                  = core_clk 8 apb_clk 1
 export SCAN_FIRST_BIT               = 16
+export SCAN_KEEP_GATES              = 1
 export POST_RESIZE_TCL              = $(COMMON_DIR)/repair_place.tcl
 # Repair at placement aims 50 ps past the clock, because legalization gave back up to 30 ps
 export PLACE_SETUP_MARGIN           = 50
@@ -69,9 +75,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
   -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export TEST_CLOCK_PORT        = test_clk
 export SETUP_SLACK_MARGIN     = 20
-# The SRAM inputs need about 50 ps of hold at every corner, and their view is typical only
-export HOLD_SLACK_MARGIN      = 20
+# Some hold kept in hand for what sign-off extraction adds over the flow's estimate
+export HOLD_SLACK_MARGIN      = 10
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/after_global_route.tcl

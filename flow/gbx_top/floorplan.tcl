@@ -59,7 +59,10 @@ set fixed_width [expr {$strip + $partition_width + $::env(CHANNEL_WEST) + 6 * $s
 set channel [expr {floor(($die_width - $fixed_width) / 3.0 / 0.054) * 0.054}]
 utl::info FLW 951 [format "SRAM channels M1 to M3 are %.3f um wide" $channel]
 
-set short_column_y [expr {floor((($die_height - $keepout) - 2 * $sram_height) / 2.0 / 0.048) * 0.048}]
+# Stacked SRAMs stand six M4 tracks apart. Abutted, the wire to a pin at the bottom corner of
+# the upper one came too close to the obstruction of the lower one.
+set sram_gap [expr {6 * 0.048}]
+set short_column_y [expr {floor((($die_height - $keepout) - 2 * $sram_height - $sram_gap) / 2.0 / 0.048) * 0.048}]
 set columns [list \
   [list {0 1 2} lo MY $channel] \
   [list {0 1 2} hi R0 0] \
@@ -75,7 +78,7 @@ foreach column $columns {
   set y [expr {[llength $banks] == 3 ? $base : $short_column_y}]
   foreach bank $banks {
     place_macro -macro_name [dict get $srams $bank $half] -location [list $x $y] -orientation $orientation
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $sram_gap}]
   }
   lappend column_edges [list $x [expr {$x + $sram_width}]]
   set x [expr {$x + $sram_width + $gap_after}]

@@ -1,0 +1,16 @@
+name,figure,value
+gbx_port,bench_blocks_per_kcycle,3125
+gbx_port,bench_cycles,162398
+gbx_port,cell_area_um2,2186.77
+gbx_port,core_area_um2,3319.88
+gbx_port,die_area_um2,3380.8
+gbx_port,excepted_endpoints,474
+gbx_port,exceptions,16
+gbx_port,hold_slack_ns,0.00225
+gbx_port,max_delays_ns,0.8
+gbx_port,period_ns,1
+gbx_port,power_mw,2.38382
+gbx_port,setup_slack_ns,0.144945
+gbx_port,synth_cells,8904
+gbx_port,timed_endpoints,15513
+gbx_port,wire_length_um,66358.7
