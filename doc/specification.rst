@@ -44,8 +44,15 @@ partition  ``gbx_port``  ``u_port0`` to ``u_port3``                   19,000 eac
 top        ``gbx_top``   one, with ``u_core``, ``u_regs``, ``u_apb``  17,000 of its own
 =========  ============  ===========================================  ===================
 
-The cell counts, and the outline derived from them in the section on the floorplan, are
-planning figures. The first synthesis sets them, and the outline is recomputed from it.
+The planned cell counts were estimates. The first synthesis gave 8,701 cells for the
+partition at an elastic buffer depth of 14 (7,594 at a depth of 8), so the partition is less
+than half its estimate, and we take depth 14 as the one nearest the plan. The top's own logic
+came to 22,599 cells, a third over its estimate, mostly in the write windows' staging
+entries, the two crossbars and the register file's calendar and PHY-map storage. Neither
+level was padded or cut to meet its estimate. The planned size is therefore about 8,700
+cells for each partition and 22,600 for the top's own logic, about 57,000 in all before the
+clock trees and repair. The outline in the section on the floorplan is derived from these
+synthesized areas.
 
 Clocks and resets
 =================
@@ -469,9 +476,10 @@ Floorplan
 Partition
 ---------
 
-At 19,000 cells of about 0.12 um² the partition has about 2,280 um² of cells, which at 58%
-needs about 3,930 um². We make it about 134 x 29.5 um so that four of them stack on the west
-edge with about 2.7 um between them (126 um in all). ``rx_clk``, ``rx_rst_n``, ``pcs_data``
+The synthesized partition, with its scan flops, has about 1,900 um² of cells, which at 58%
+needs about 3,300 um² of core. We make it 112.8 x 30.0 um (111 rows), so that four of them
+stack on the west edge with about 2.7 um between them. The planning estimate of 19,000 cells
+had given 134 x 29.5 um. ``rx_clk``, ``rx_rst_n``, ``pcs_data``
 and ``pcs_valid`` (135 pins) are on its west edge, and the 219 core-side and test pins on its
 east edge, facing channel W. That is one pin per 0.135 um, about one M4 track in three.
 
@@ -502,18 +510,22 @@ the channels have room, because their outputs are quasi-static or have a full cy
 The top's own logic is about 3,500 um² once scan flops, the clock tree and the hold buffers
 into the macros are counted. At 53% it needs about 6,600 um² of free area.
 
+The first synthesis put the top's own logic at about 3,300 um² before scan, clock tree and
+hold buffers, close to the plan, so the free area stays at about 6,600 um² and the partitions
+shrink instead. The die is 219.8 x 128.0 um.
+
 =====================================  ==========
 Area                                   um²
 =====================================  ==========
-four partitions (4 x 3,930)            15,720
+four partitions (4 x 3,380)            13,530
 sixteen macros                         6,000
 keep-out                               900
-free area for the top's logic          6,600
-die, about 228 x 128 um                29,220
+channels and free area for the top     7,710
+die, 219.8 x 128.0 um                  28,140
 =====================================  ==========
 
-Across the die that gives 3 um of strip, 134 um of partition, 12 um for W, six columns of
-8.93 um, about 5 um for each of M1 to M3, and 10 um for E. Utilization is standard-cell
+Across the die that gives 3 um of strip, 112.8 um of partition, 12 um for W, six columns of
+8.93 um, about 8.9 um for each of M1 to M3, and 10 um for E. Utilization is standard-cell
 area over the core less partitions, macros and keep-out, and starts at 58% in the partition
 and 53% at the top. A channel is any gap between two of the partitions, macros, keep-out and
 die edge, and none is wider than 12 um.
