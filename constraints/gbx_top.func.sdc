@@ -79,6 +79,13 @@ scan_delays $apb_outside 4000 {24}
 # Every reset asserts asynchronously and reaches only reset synchronizers, at the top or
 # inside the partitions, which release it on their own clock.
 set reset_inputs [get_ports {core_rst_n apb_rst_n rx_rst_n_*}]
+# The partitions' views check their reset pins against their own clocks, which times nothing
+# from an input without an arrival, so each reset arrives on the clock that releases it
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+foreach port {0 1 2 3} {
+  set_input_delay {*}[at_mean_arrival rx_clk_$port] 0 [get_ports rx_rst_n_$port]
+}
 set_max_delay -ignore_clock_latency 800 -from $reset_inputs
 # The release may land anywhere in a cycle, and the synchronizer's later stages absorb it
 set_false_path -hold -from $reset_inputs
