@@ -124,6 +124,12 @@ proc pad_root {label root measure target} {
   utl::info FLW 973 [format "%s: %d root buffers, %.1f ps against %.1f" $label $added $value $target]
 }
 
+# The clock muxes are held from the floorplan on, and let go here only for the buffers around them
+set clock_muxes [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] && [string match u_*clk_mux*.* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $clock_muxes {
+  $inst setDoNotTouch 0
+}
+
 set means {}
 foreach clock [all_clocks] {
   set sources [get_property $clock sources]
@@ -172,6 +178,9 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
     }
     utl::info FLW 974 [format "%s: %d buffers on the test clock into %s, for %.1f ps" $name $count [$mux getName] $gap]
   }
+}
+foreach inst $clock_muxes {
+  $inst setDoNotTouch 1
 }
 
 # Port buffers

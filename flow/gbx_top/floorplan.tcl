@@ -144,4 +144,13 @@ lassign [lindex $column_edges 4] short_left -
 place_side_pins bottom M5 [port_names {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr[*] apb_pwdata[*] apb_prdata[*]}] \
   [expr {$short_left + 0.5}] [expr {$die_width - 0.5}]
 
+# Clock muxes stay as synthesized
+# Repair would shrink the mux on each clock root, and the tree builder would copy it out to
+# its branches, which hides every branch's way back to the root.
+foreach inst [$block getInsts] {
+  if {[string match u_*clk_mux*.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source $::env(COMMON_DIR)/scan_swap.tcl
