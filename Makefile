@@ -34,7 +34,7 @@ gbx_top-floorplan: $(PORT_VIEWS)
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
-route: gbx_port-views gbx_top-final
+route: gbx_port-views gbx_top-views
 
 # Floorplan and scan targets on the placed design
 define check_rules
@@ -84,7 +84,7 @@ SIGNOFF_JOBS ?= 8
 ECO_LEVELS   ?=
 signoff:
 	$(MAKE) gbx_port-views
-	$(MAKE) gbx_top-final
+	$(MAKE) gbx_top-views
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  if echo " $(ECO_LEVELS) " | grep -q " $$level "; then \
