@@ -11,8 +11,9 @@ SIM_CELLS ?= $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_20
 SIM_SOURCES := $(SIM_RTL) $(SIM_BENCH)
 SIM_PLUSARGS = +test=$(TEST) +period_ns=1
 
-# A run passes only when the simulator exits cleanly and the last line is BENCH PASS
-sim_verdict = status=$$?; tail -n 1 $(1) | grep -qx 'BENCH PASS' && test $$status -eq 0 || \
+# A run passes only when the simulator exits cleanly, with a line BENCH PASS and no BENCH FAIL.
+# Verilator's --binary prints its own summary after the bench's last line.
+sim_verdict = status=$$?; grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) && test $$status -eq 0 || \
 	  { echo "$(TEST): failed, see $(1)"; exit 1; }
 
 .PHONY: sim sim-all sim-verilator sim-verilator-all
