@@ -54,7 +54,7 @@ aligned.
 Partition ports
 ===============
 
-``gbx_port`` has one parameter, ``EB_DEPTH`` (rx words in the elastic buffer, default 12,
+``gbx_port`` has one parameter, ``EB_DEPTH`` (rx words in the elastic buffer, default 14,
 even, 8 to 14), which the top leaves at its default. Every ``core_clk`` input and output is
 registered inside the partition.
 

@@ -162,7 +162,7 @@ nothing enters the buffer.
 Elastic buffer
 --------------
 
-The buffer holds ``EB_DEPTH`` rx words of 152 bits (planned 12, range 8 to 14, even values
+The buffer holds ``EB_DEPTH`` rx words of 152 bits (14, planned 12, range 8 to 14, even values
 only because a cyclic Gray sequence has an even length). The write side is on ``rx_clk``.
 The pointers cross in Gray code through two-flop synchronizers, and the read side and its
 output register are on ``core_clk``. The top takes a word with a one-cycle ``eb_ready``
