@@ -35,6 +35,9 @@ module gbx_tb;
   localparam int ST_CAL_B = 6'h18;
   localparam int ST_BLOCKS = 6'h20;
 
+  // Elastic buffer depth that the top gives every partition
+  localparam int EB_DEPTH = 14;
+
   localparam real RX_PERIOD_NS = 2.56;
   localparam real APB_PERIOD_NS = 10.0;
 
@@ -62,6 +65,12 @@ module gbx_tb;
   logic             apb_pready;
   logic             apb_pslverr;
   logic [24:0]      scan_out;
+  logic             test_mode = 1'b0;
+  logic             test_clock_on = 1'b0;
+  logic             test_clk;
+
+  // In test mode the APB clock doubles as test_clk, so that the APB master needs no change
+  assign test_clk = apb_clk & test_clock_on;
 
   gbx_top dut (
     .rx_clk_0(rx_clk[0]), .rx_clk_1(rx_clk[1]), .rx_clk_2(rx_clk[2]), .rx_clk_3(rx_clk[3]),
@@ -76,7 +85,7 @@ module gbx_tb;
     .apb_clk(apb_clk), .apb_rst_n(apb_rst_n),
     .apb_paddr(apb_paddr), .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
     .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
-    .test_clk(1'b0), .test_mode(1'b0), .scan_en(1'b0), .scan_in(25'd0), .scan_out(scan_out)
+    .test_clk(test_clk), .test_mode(test_mode), .scan_en(1'b0), .scan_in(25'd0), .scan_out(scan_out)
   );
 
   // Run state
@@ -128,6 +137,7 @@ module gbx_tb;
   real rx_period [4] = '{default: RX_PERIOD_NS};
   real rx_phase [4] = '{0.0, 0.9, 1.7, 2.3};
   int gap_request [4] = '{default: 0};
+  int word_budget [4] = '{default: -1};
 
   bit core_running = 1;
 
@@ -164,11 +174,16 @@ module gbx_tb;
       rx_clk[port] = 1'b0;
       if (!rx_running[port]) begin
         source[port].position += 2;
-      end else if (gap_request[port] > 0) begin
-        gap_request[port]--;
+      end else if (gap_request[port] > 0 || word_budget[port] == 0) begin
+        if (gap_request[port] > 0) begin
+          gap_request[port]--;
+        end
         pcs_valid[port] = 1'b0;
         pcs_data[port] = {$urandom, $urandom, $urandom, $urandom, $urandom};
       end else begin
+        if (word_budget[port] > 0) begin
+          word_budget[port]--;
+        end
         pcs_valid[port] = 1'b1;
         pcs_data[port] = source[port].next_word();
         note_multiframe_start(port, source[port].position - 2);
@@ -975,6 +990,15 @@ module gbx_tb;
     rx_rst_n[1] = 1'b1;
     relock = relock_multiframe(1);
     expect_status(1, ST_STATE, 32'h0, 32'h3);
+
+    // Block 1 of frame 2 goes missing in the first locked multiframe. Its calendar slot stays at
+    // the reset value until frame 2 of the next multiframe, while slot 3 is taken at once.
+    source[1].missing_oh_frame[relock * MULTIFRAME_FRAMES + 2] = 1;
+    while (source[1].position < frame_position(relock * MULTIFRAME_FRAMES + 4)) begin
+      wait_core(8);
+    end
+    expect_status(1, ST_STATE, 32'h7, 32'h7);
+    expect_status(1, ST_CAL_A + 1, {source[1].calendar_a[3], 16'h0});
     realign_after(14000.0);
     expect_alignment_at("rx reset of port 1", relock + 1, relock + 1);
 
@@ -1020,7 +1044,7 @@ module gbx_tb;
       expect_status(port, ST_STATE, locked_state(port, 0));
       expect_status(port, ST_CRC_ERRORS, 0);
       expect_status(port, ST_LOCK_LOSSES, 0);
-      expect_status(port, ST_OH_MISSES, port == 0 || port == 3 ? 1 : 0);
+      expect_status(port, ST_OH_MISSES, port == 2 ? 0 : 1);
       expect_status(port, ST_OMF_ERRORS, 0);
       expect_status(port, ST_EB_OVERFLOW, 0);
     end
@@ -1161,6 +1185,40 @@ module gbx_tb;
     expect_read(INSTANCE, 32'h6677);
     expect_status(0, ST_INSTANCE, {24'h0, source[0].instance_number});
     expect_error(0, status_address(1, ST_INSTANCE));
+    check_test_mode();
+  endtask
+
+  // Capture mode from a full reset: test_clk drives every clock root and the reset
+  // synchronizers pass their ports straight through
+  task automatic check_test_mode();
+    note("test mode");
+    pin_checks_on = 0;
+    rx_rst_n = '0;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #40;
+
+    // Switched while apb_clk is low, so that no clock root sees an extra rising edge
+    @(negedge apb_clk);
+    test_mode = 1'b1;
+    test_clock_on = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    #2;
+    rx_rst_n = '1;
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    restart_schedule();
+    pin_checks_on = 1;
+    model.registers = new();
+    repeat (8) @(posedge apb_clk);
+
+    expect_read(OH_REPEAT, 32'h3FF);
+    apb_write(GROUP, 32'h0_2468A);
+    expect_read(GROUP, 32'h0_2468A);
+    for (int port = 0; port < 4; port++) begin
+      expect_status(port, ST_STATE, 32'h0);
+      expect_status(port, ST_BLOCKS, 32'h0);
+    end
   endtask
 
   task automatic test_calendar();
@@ -1337,11 +1395,12 @@ module gbx_tb;
       fail($sformatf("outputs never went idle, longest gap %0d cycles", longest_gap));
     end
 
-    // Two frames in a row with a wrong OMF drop multiframe lock but not frame lock. Frames 15
-    // and 16 are avoided, where the flipped bits would make an OMF fall.
+    // Two frames in a row with a wrong OMF drop multiframe lock but not frame lock. They lie
+    // in the second half of the multiframe, where a wrong OMF is 0, so that the first OMF fall
+    // after the drop is that of the next multiframe start.
     note("two wrong OMFs on every port");
     frame = source[0].frame_of(newest_position()) + 2;
-    while (frame % 32 < 2 || frame % 32 > 12) begin
+    while (frame % 32 < 18 || frame % 32 > 28) begin
       frame++;
     end
     for (int port = 0; port < 4; port++) begin
@@ -1353,7 +1412,18 @@ module gbx_tb;
       wait_core(8);
     end
     expect_read(STATUS, 32'h00);
+
+    // That first fall must not relock, and a missing block 1 before the second must not delay
+    // the relock. Ports 0 and 2 carry block 1 in the second half of the word.
+    hunt_start = (frame + 31) / 32 * 32;
+    source[0].missing_oh_frame[hunt_start + 5] = 1;
+    source[2].missing_oh_frame[hunt_start + 5] = 1;
+    while (oldest_position() < frame_position(hunt_start + 1)) begin
+      wait_core(8);
+    end
+    expect_read(STATUS, 32'h00);
     wait_aligned(model.starts + 1, 16000.0);
+    expect_alignment_at("relock after two wrong OMFs", hunt_start / 32 + 2, hunt_start / 32 + 2);
     run_traffic(800.0);
     expect_read(ALIGN_LOSS, 2);
     for (int port = 0; port < 4; port++) begin
@@ -1387,6 +1457,20 @@ module gbx_tb;
     expect_read(OH_REPEAT, 1);
     expect_status(0, ST_CRC_ERRORS, 0);
     expect_status(2, ST_CRC_ERRORS, 0);
+
+    // Third frame lock loss of port 3
+    note("port 3 loses frame lock a third time");
+    frame = source[3].frame_of(newest_position()) + 2;
+    for (int offset = 0; offset < 5; offset++) begin
+      source[3].missing_oh_frame[frame + offset] = 1;
+    end
+    model.allow_restart(frame_position(frame + 4));
+    while (source[3].position < frame_position(frame + 4) + 40) begin
+      wait_core(8);
+    end
+    expect_status(3, ST_STATE, 32'h0, 32'h3);
+    expect_status(3, ST_LOCK_LOSSES, 3);
+    expect_status(1, ST_LOCK_LOSSES, 1);
   endtask
 
   task automatic timed_status_error(int port, int index);
@@ -1475,6 +1559,24 @@ module gbx_tb;
     #50;
   endtask
 
+  // The port sends what is left of its budget and pauses until its buffer has drained. Then
+  // core_clk is held while a burst of words arrives, of which the buffer keeps EB_DEPTH.
+  task automatic burst_into_drained_buffer(int port, int words);
+    while (word_budget[port] > 0) begin
+      @(posedge rx_clk[port]);
+    end
+    word_budget[port] = 0;
+    #60;
+    @(negedge core_clk);
+    core_running = 0;
+    word_budget[port] = words;
+    while (word_budget[port] != 0) begin
+      @(posedge rx_clk[port]);
+    end
+    repeat (6) @(posedge rx_clk[port]);
+    core_running = 1;
+  endtask
+
   // Port 0 starts last, so that a port relocked in the middle of the skew arms the aligner
   // between the starts of the others and that of port 0
   task automatic test_clock_stop();
@@ -1489,6 +1591,7 @@ module gbx_tb;
     bit error;
     int access_cycles;
     bit aborted;
+    logic [31:0] overflows_before;
     build_sources(skew, 1200.0);
 
     // Port 3 has no rx clock from power-up
@@ -1623,6 +1726,21 @@ module gbx_tb;
         fail($sformatf("port %0d counted no buffer overflow while core_clk was held", port));
       end
     end
+
+    // Two bursts into port 1's buffer. The words kept from the first and the 41 sent between
+    // them add up to an odd count, so the read pointer has a different parity at each. Port 1
+    // leads, so its pauses only bring it nearer the others.
+    note("bursts into a drained buffer");
+    model.relaxed = 1;
+    status_read(1, ST_EB_OVERFLOW, overflows_before);
+    burst_into_drained_buffer(1, 20);
+    word_budget[1] = 41;
+    burst_into_drained_buffer(1, 20);
+    word_budget[1] = -1;
+    status_read(1, ST_EB_OVERFLOW, data);
+    expect_equal("port 1 overflows in two bursts of 20 words", data - overflows_before, 2 * (20 - EB_DEPTH));
+    undefined_until_realigned(newest_position(), 25000.0);
+    run_traffic(500.0);
   endtask
 
   // Watchdog
