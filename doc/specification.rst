@@ -789,6 +789,19 @@ every bank and in both halves, and the ``errors`` run checks the error block and
 of each bank. Every run also passes on the synthesized and on the final netlist, from three
 random starts and from all ones.
 
+Some mutants of the partition survive every run, and we list them as known weaknesses of
+the bench rather than as design faults:
+
+* The toggling registers ``omf_wrong_q`` and ``omf_last_q`` of the overhead locator. Every
+  frame is 4 x (10R + 1) rx words, an even number, and these registers are read only at block
+  1 positions an even number of words after they were written, so an inverted toggle returns
+  to the right value before it is used.
+* The core-side reset pipeline of the partition (``u_core_reset_pipe`` and
+  ``u_core_reset_sync``, a stage stuck at 1). During a core reset the elastic buffer's read
+  hold keeps the partition's outputs low for longer than the pipeline's depth, and the top
+  drives ``port_enable`` and ``stat_req`` from the same ``core_rst_n`` through a synchronizer
+  of the same depth, so no bench of the top can see the shortened reset.
+
 Own scripts
 -----------
 

@@ -23,9 +23,9 @@ step() {
   fi
 }
 
-# Sources and testbench at both levels
-step port-bench signoff run signoff/gbx_port.toml --only lock,design,bench --out "$logs/port-bench" -j 4
-step top-bench signoff run signoff/gbx_top.toml --only lock,design,bench --out "$logs/top-bench" -j 4
+# Sources, testbench and coverage at both levels
+step port-bench signoff run signoff/gbx_port.toml --only lock,design,bench,coverage --out "$logs/port-bench" -j 4
+step top-bench signoff run signoff/gbx_top.toml --only lock,design,bench,coverage --out "$logs/top-bench" -j 4
 step port-mutants signoff run signoff/gbx_port.toml --only mutants --out "$logs/port-mutants" -j 4
 step top-mutants signoff run signoff/gbx_top.toml --only mutants --out "$logs/top-mutants" -j 4
 
