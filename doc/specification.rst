@@ -500,10 +500,10 @@ A bank is a facing pair of macros at one height (its low and high macro), with i
 and write-enable logic and the hold buffers into its pins in the channel between them. Banks
 0 to 2 are in C0 and C1, banks 3 to 5 in C2 and C3, and banks 6 and 7 in C4 and C5.
 
-The partitions sit behind a 3 um strip on the west edge that holds the port buffers and the
+The partitions sit behind a 4.3 um strip on the west edge that holds the port buffers and the
 rx clock muxes, ``u_port0`` in the south. Channel W (12 um) holds the four write windows,
 each beside its partition. It is the densest part of the top, and the windows may spread into
-M1. Channel E (10 um) holds the read lanes, parity check, overhead rebuild and output
+M1. Channel E (11.5 um) holds the read lanes, parity check, overhead rebuild and output
 registers, with the output pins below the keep-out. The register file and aligner go where
 the channels have room, because their outputs are quasi-static or have a full cycle.
 
@@ -512,20 +512,21 @@ into the macros are counted. At 53% it needs about 6,600 um² of free area.
 
 The first synthesis put the top's own logic at about 3,300 um² before scan, clock tree and
 hold buffers, close to the plan, so the free area stays at about 6,600 um² and the partitions
-shrink instead. The die is 219.8 x 128.0 um.
+shrink instead. The die is 219.4 x 128.0 um.
 
 =====================================  ==========
 Area                                   um²
 =====================================  ==========
-four partitions (4 x 3,380)            13,530
+four partitions (4 x 3,381)            13,523
 sixteen macros                         6,000
 keep-out                               900
-channels and free area for the top     7,710
-die, 219.8 x 128.0 um                  28,140
+channels and free area for the top     7,655
+die, 219.4 x 128.0 um                  28,079
 =====================================  ==========
 
-Across the die that gives 3 um of strip, 112.8 um of partition, 12 um for W, six columns of
-8.93 um, about 8.9 um for each of M1 to M3, and 10 um for E. Utilization is standard-cell
+Across the die that gives 4.3 um of strip, 112.8 um of partition, 12 um for W, six columns of
+8.93 um, 8.4 um for each of M1 to M3, and 11.5 um for E. A 3 um strip left the router
+shorts on M6 beside the partitions, where the PCS wires and their buffers meet. Utilization is standard-cell
 area over the core less partitions, macros and keep-out, and starts at 58% in the partition
 and 53% at the top. A channel is any gap between two of the partitions, macros, keep-out and
 die edge, and none is wider than 12 um.
@@ -557,8 +558,10 @@ Layers and power
 ----------------
 
 Partitions route on M1 to M5 and have their power pins on M5. The top routes on M1 to M7.
-M8 and M9 carry only power, in a mesh that reaches the partitions' M5 pins and the macros'
-M4 power pins.
+M8 and M9 carry only power, in a mesh. The top's M5 straps reach the macros' M4 power pins,
+and M6 and M7 straps join the M5 straps and the partitions' M5 pins to the mesh. A via
+stack from M5 straight to M8 would leave M6 pads as tall as an M8 strap, wider than M6 may
+be.
 
 Budgets
 =======

@@ -38,7 +38,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Floorplan
 export TOP_HEIGHT         = 127.98
 export UTILIZATION_TARGET = 53
-export STRIP_WIDTH        = 3.024
+export STRIP_WIDTH        = 4.320
 export PARTITION_PITCH    = 32.40
 export CHANNEL_WEST       = 12.0
 export CHANNEL_EAST       = 11.5
