@@ -149,8 +149,23 @@ dict for {clock entry} $means {
 # A partition balances its rx and core trees inside, but at the top its rx pin must stay
 # early, since the PCS inputs are timed from the rx clock's source. In shift mode the test
 # clock reaches both pins, so the test clock's way into each rx clock mux gets the delay
-# instead (about 35 ps a buffer at the slow corner), which functional timing never sees.
+# instead, which functional timing never sees. The arrivals are taken from the test clock
+# itself, as in shift mode, because its wire to the rx muxes in the port strip is long.
+# Taken from the functional clocks, the gap had put 130 ps of buffers where the wire already
+# made the rx pin late, and flat timing in shift missed hold inside the partitions by 96 ps.
+proc shift_gap {name} {
+  expr {[get_property [get_pins $name/core_clk] arrival_max_rise] - [get_property [get_pins $name/rx_clk] arrival_max_rise]}
+}
+
 if {[info exists ::env(TEST_CLOCK_PORT)]} {
+  set test_port [get_ports $::env(TEST_CLOCK_PORT)]
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis $test_port
+  set_case_analysis 1 [get_ports test_mode]
+  create_clock -name shift_probe -period 10000 $test_port
+  set_propagated_clock [get_clocks shift_probe]
+  estimate_parasitics -placement
+
   set test_net [[$block findBTerm $::env(TEST_CLOCK_PORT)] getNet]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst findITerm rx_clk] == "NULL" || [$inst findITerm core_clk] == "NULL"} {
@@ -170,14 +185,23 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
     if {[llength $test_pins] == 0} {
       continue
     }
-    set gap [expr {[get_property [get_pins $name/core_clk] arrival_max_rise] - [get_property [get_pins $name/rx_clk] arrival_max_rise]}]
-    set count [expr {max(0, int(round($gap / 35.0)))}]
-    for {set k 0} {$k < $count} {incr k} {
+    set before [shift_gap $name]
+    set gap $before
+    set count 0
+    while {$gap > 17.5 && $count < 12} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $test_pins] \
         -buffer_name ${name}_test_delay -net_name ${name}_test_delay
+      estimate_parasitics -placement
+      set gap [shift_gap $name]
+      incr count
     }
-    utl::info FLW 974 [format "%s: %d buffers on the test clock into %s, for %.1f ps" $name $count [$mux getName] $gap]
+    utl::info FLW 974 [format "%s: %d buffers on the test clock into %s, core pin %.1f ps after the rx pin, then %.1f" \
+      $name $count [$mux getName] $before $gap]
   }
+
+  delete_clock [get_clocks shift_probe]
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
 }
 foreach inst $clock_muxes {
   $inst setDoNotTouch 1
