@@ -17,6 +17,15 @@ if {$hold_slack < 0} {
   lappend faults [format "hold slack %.1f ps" $hold_slack]
 }
 
+# Worst paths of the whole design
+foreach {side label slack} [list max setup $setup_slack min hold $hold_slack] {
+  if {$slack < 0} {
+    puts "\nWorst paths, $label"
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay $side -fields {slew cap fanout} -digits 1
+  }
+}
+
 # Worst boundary paths
 foreach {side label} {max setup min hold} {
   puts "\nBoundary paths, $label"
