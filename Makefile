@@ -38,7 +38,7 @@ route: gbx_port-views gbx_top-views
 
 # Floorplan and scan targets on the placed design
 define check_rules
-.PHONY: $(1)-check $(1)-image $(1)-final-image
+.PHONY: $(1)-check $(1)-image $(1)-final-image $(1)-doc-image
 $(1)-check: $(1)-place
 	$(PYTHON) scripts/check_floorplan.py $(1) --floorplan $(BUILD)/$(1)/floorplan.def \
 	  --placed $(BUILD)/$(1)/placed.def --config flow/$(1)/config.mk $(if $(filter gbx_top,$(1)),--lef $(BUILD)/gbx_port/gbx_port.lef)
@@ -52,7 +52,15 @@ $(1)-final-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/final.def \
 	  IMAGE_FILE=$(BUILD)/$(1)/final.png IMAGE_RESOLUTION=0.05 \
 	  openroad -exit flow/common/save_image.tcl > $(BUILD)/$(1)/final_image.log 2>&1
+
+# The small pictures in doc/images, about 750 pixels wide
+$(1)-doc-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/final.def \
+	  IMAGE_FILE=doc/images/$(1).png IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION_$(1)) \
+	  openroad -exit flow/common/save_image.tcl > $(BUILD)/$(1)/doc_image.log 2>&1
 endef
+DOC_IMAGE_RESOLUTION_gbx_port = 0.15
+DOC_IMAGE_RESOLUTION_gbx_top  = 0.3
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 # The floorplan check must refuse a pin on the wrong side
@@ -93,5 +101,5 @@ signoff:
 	  fi; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) -f tools/checks.mk checks || failed="$$failed checks"; \
+	$(MAKE) -k -f tools/checks.mk checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
