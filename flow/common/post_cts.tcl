@@ -81,6 +81,39 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] > 0} {
   detailed_placement
 }
 
+# Wide leaves
+# Flops that placement spread along the gaps between the partitions share leaves whose wires
+# run up to 60 um, and one such leaf of a BUFx8 reached 69 ps of clock slew at TT against 60.
+# A leaf whose sinks span more than 40 um gets the strongest clock buffer.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set widened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver eq "" || [llength $xs] < 2 || ![string match BUFx* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span > 40.0 && [[$driver getMaster] getName] ne [$strong getName]} {
+    $driver swapMaster $strong
+    incr widened
+  }
+}
+utl::info FLW 977 "$widened clock buffers on leaves over 40 um widened to [$strong getName]"
+
 # Constraints again, with the port budgets against the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -167,6 +200,39 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
   estimate_parasitics -placement
 
   set test_net [[$block findBTerm $::env(TEST_CLOCK_PORT)] getNet]
+  set partitions [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [$inst findITerm rx_clk] != "NULL" && [$inst findITerm core_clk] != "NULL" ? [$inst getName] : [continue]}
+  }]
+
+  # Where the test clock's wire makes the rx pins late, the test clock into the core and APB
+  # muxes is delayed instead, so that the core side of every partition moves with it. Each
+  # mux's test pin is found once on the port net, and later buffers go in front of that pin.
+  set own_pins {}
+  foreach inst $clock_muxes {
+    if {[string match u_rx_clk_mux* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] == $test_net} {
+        lappend own_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap name $partitions {shift_gap $name}]]
+  set own_count 0
+  while {$earliest < -17.5 && $own_count < 8 && [llength $own_pins] > 0} {
+    foreach pin $own_pins {
+      set mux_name [string map {. _} [lindex [split $pin /] 0]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -buffer_name ${mux_name}_test_delay -net_name ${mux_name}_test_delay
+    }
+    estimate_parasitics -placement
+    set earliest [tcl::mathfunc::min {*}[lmap name $partitions {shift_gap $name}]]
+    incr own_count
+  }
+  utl::info FLW 976 [format "%d buffers on the test clock into the core and APB muxes, rx pins then at most %.1f ps late" \
+    $own_count [expr {-$earliest}]]
+
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst findITerm rx_clk] == "NULL" || [$inst findITerm core_clk] == "NULL"} {
       continue
