@@ -89,7 +89,7 @@ endif
 # target fails at the end. Levels named in ECO_LEVELS get the timing ECO on the parasitics
 # of a first sign-off run before their final one.
 SIGNOFF_JOBS ?= 8
-ECO_LEVELS   ?=
+ECO_LEVELS   ?= gbx_top
 signoff:
 	$(MAKE) gbx_port-views
 	$(MAKE) gbx_top-views

@@ -38,6 +38,18 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 
+# Hold in shift mode, which the flow never repairs: the test clock drives the APB and core
+# trees alike, so crossings that the functional constraints leave without a hold check are
+# timed there. The shift constraints go on top of the functional ones, which then come back.
+if {[info exists ::env(ECO_SHIFT_SDC)]} {
+  unset_case_analysis [get_ports {test_mode test_clk scan_en}]
+  read_sdc $::env(ECO_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -84,10 +84,12 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] > 0} {
 # Wide leaves
 # Flops that placement spread along the gaps between the partitions share leaves whose wires
 # run up to 60 um, and one such leaf of a BUFx8 reached 69 ps of clock slew at TT against 60.
-# A leaf whose sinks span more than 40 um gets the strongest clock buffer.
+# A leaf whose sinks span more than CLOCK_LEAF_SPAN (40 um at the top) gets the strongest
+# clock buffer.
+set block [ord::get_db_block]
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set widened 0
-foreach net [$block getNets] {
+foreach net [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -107,12 +109,12 @@ foreach net [$block getNets] {
     continue
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-  if {$span > 40.0 && [[$driver getMaster] getName] ne [$strong getName]} {
+  if {$span > $::env(CLOCK_LEAF_SPAN) && [[$driver getMaster] getName] ne [$strong getName]} {
     $driver swapMaster $strong
     incr widened
   }
 }
-utl::info FLW 977 "$widened clock buffers on leaves over 40 um widened to [$strong getName]"
+utl::info FLW 977 "$widened clock buffers on wide leaves widened to [$strong getName]"
 
 # Constraints again, with the port budgets against the tree's mean arrival
 set ::clock_tree_built 1

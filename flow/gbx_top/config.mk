@@ -76,6 +76,8 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export TEST_CLOCK_PORT        = test_clk
+export CLOCK_LEAF_SPAN        = 40
+export ECO_SHIFT_SDC          = $(REPO_DIR)/constraints/gbx_top.shift.sdc
 export SETUP_SLACK_MARGIN     = 20
 # Some hold kept in hand for what sign-off extraction adds over the flow's estimate
 export HOLD_SLACK_MARGIN      = 10
