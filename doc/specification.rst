@@ -835,3 +835,11 @@ Own scripts
        clock insertion delays.
 
 Each script is seen to fail once on a bad input. A script that cannot run counts as failed.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 68ff1bb, the last commit that changed ``rtl/``. Both levels were
+taken from it to a routed layout and signed off in every mode and corner, and no report,
+review finding or failing test since has called for a change. A later RTL change needs such
+a reason, named in its commit message.
