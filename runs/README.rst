@@ -41,6 +41,13 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 015-sram-stack-gap                  gbx_top   detail route  +73.3        0         +19.5      1161 edges (4)  0    n/r
 016-top-trees-and-strip-shorts      gbx_top   global route  n/a          n/a       -10.5      failed (6)      n/a  n/r
 016-top-trees-and-strip-shorts      gbx_top   detail route  +84.9        0         +2.6       2968 edges (4)  29   24736
+017-top-clock-mux-held              gbx_top   global route  +124.6       0         +9.0       1699 (7)        n/a  n/r
+017-top-clock-mux-held              gbx_top   sign-off      +185.8       0         +9.2       1699 (7)        0    4823
+018-top-grid-straps-and-strip       gbx_top   global route  +52.0        0         +1.1       1227 (7)        118  n/r
+018-top-grid-straps-and-strip       gbx_top   global route  +116.7       0         +9.1       1116 (7)        0    n/r
+018-top-grid-straps-and-strip       gbx_top   sign-off      +138.2       0         +2.2       1116 (7)        0    4871
+019-shift-balance-and-eco           gbx_top   sign-off      failed (8)   n/a       -0.4       n/r             0    4865
+019-shift-balance-and-eco           gbx_top   sign-off      +152.7       0         +10.6      n/r             0    4890
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -59,3 +66,8 @@ with GRT-0232 at 133% of the tracks.
 
 (6) Run 10: hold repair after global routing could not close the scan links between
 windows and the incremental route stopped with GRT-0232.
+
+(7) The global router's total congestion figure after its last incremental pass.
+
+(8) Setup met; one shift-mode hold path at FF missed by 0.4 ps before the ECO stage. The
+second row is after the ECO stage.

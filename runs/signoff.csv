@@ -14,3 +14,18 @@ gbx_port,setup_slack_ns,0.144945
 gbx_port,synth_cells,8904
 gbx_port,timed_endpoints,15513
 gbx_port,wire_length_um,66358.7
+gbx_top,bench_blocks_per_kcycle,3125
+gbx_top,bench_cycles,162398
+gbx_top,cell_area_um2,4890.22
+gbx_top,core_area_um2,27960.6
+gbx_top,die_area_um2,28079.1
+gbx_top,excepted_endpoints,204
+gbx_top,exceptions,12
+gbx_top,hold_slack_ns,0.010565
+gbx_top,max_delays_ns,0.8
+gbx_top,period_ns,1
+gbx_top,power_mw,92.1609
+gbx_top,setup_slack_ns,0.152716
+gbx_top,synth_cells,22590
+gbx_top,timed_endpoints,27561
+gbx_top,wire_length_um,430501

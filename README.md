@@ -9,43 +9,54 @@ hardened port partition.
 
 ![Routed top level](doc/images/gbx_top.png)
 
-The picture shows the top as routed in run 015 of the runs table: the four partitions on the
-west edge, six columns of SRAM macros, and the keep-out in the northeast corner, which no
-layer crosses.
+The picture shows the routed top of run 019: the four partitions on the west edge behind
+the port strip, six columns of SRAM macros, and the keep-out in the northeast corner, which
+no layer crosses. [doc/images/gbx_port.png](doc/images/gbx_port.png) shows the routed
+partition. Both pictures are made by `make gbx_top-doc-image gbx_port-doc-image`.
 
-**Status: not signed off.** The partition passes every check of its sign-off run except the
-mutant bar. The top is placed and routed, but its last route leaves violations in the west
-port strip and it has no whole sign-off run yet. Every open item stands in
-`signoff/pending` with its figure.
+**Status: both levels signed off.** `signoff run` gives SIGNOFF PASS for `gbx_port` (layout
+of run 012 rebuilt on the RTL of commit 68ff1bb) and for `gbx_top` (run 019, after its ECO
+stage), in both modes and all three corners. The RTL is frozen at commit 68ff1bb, as the
+specification states. Two items stay open in `signoff/pending`, both outside the sign-off
+command's own checks: the project's flat timing check across the hierarchy misses the port
+register skew target and a shift-mode hold at FF, and the locked limits plan twice the
+requirements' cell counts.
 
 ## Targets and results
 
-Figures are from the runs named in the last column. "Sign-off" is the partition's whole run
-of `signoff` on the layout of run 012 (RTL as of commit 9b1b10d, which differs from the head
-only in assertions and the top's clock mux); "bench" is `signoff run --only bench,coverage,mutants`
-on the head's RTL; the others are records in [runs/](runs/README.rst).
+"Sign-off" figures come from the whole `signoff run` of each level on the layouts named
+above, as recorded in `runs/signoff.csv`. The project's own checks (`make -f tools/checks.mk
+checks`) were run on the same layouts and sign-off's extraction. Other figures name the run
+record in [runs/](runs/README.rst).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput | 3125 blocks per 1000 core cycles | 3125 | bench, workload run |
-| Sustained skew test | 300 ns at ±100 ppm, under 50,000 cycles, no lost block | 300.4 to 302.1 ns, 47,765 cycles at most, 0 lost of about 109,600 each | bench, skew runs |
-| Partition setup slack, every mode and corner | 0 or more | +0.145 ns | sign-off |
-| Partition hold slack | 0 or more | +0.002 ns | sign-off |
-| Top setup and hold at global route | 0 or more | +0.085 ns, +0.003 ns | run 016 (not signed off) |
-| Partition clock skew, insertion | 80 ps and 100 ps, 350 ps and 600 ps | 20 ps, 175 ps | sign-off |
-| Static IR drop | 1.0% partition, 2.0% top | 0.10% partition; top not run | sign-off |
-| DRC, LVS, router violations (partition) | none | 0, pass, 0 | sign-off |
-| Router violations (top) | none | 29 in the west port strip | run 016 |
-| SLVT share | 35% of cells at most | 0.1% partition, 0.6% top | own check, placed |
-| Gray pointer buses | 0.8 ns, 150 ps spread | 132 ps, 30 ps (placed, SS) | own check, placed |
-| Utilization at the start | 58% partition, 53% top | 58.0%, 53.0% | floorplan check |
-| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 a partition (8,701 at the first synthesis), 22,599 top | runs 001, 012, 011 |
-| Coverage | 90% lines and branches | 99.6%, 98.7% | bench |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20; partition 24 of 30 and 15 of 20 (open) | CI run on commit 0f926a4 |
+| Target | Limit | Partition | Top | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | sign-off |
+| Setup slack, every mode and corner | 0 or more | +0.145 ns | +0.153 ns | sign-off |
+| Hold slack, every mode and corner | 0 or more | +0.002 ns | +0.011 ns | sign-off |
+| Throughput | 3125 blocks per 1000 core cycles | 3125 | 3125 | bench, workload run |
+| Sustained skew test | 300 ns at ±100 ppm, under 50,000 cycles, no lost block | | 300.4 to 302.1 ns, 47,765 cycles at most, 0 lost | bench, skew runs |
+| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 20 ps, 175 ps | 61 ps, 363 ps | sign-off |
+| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 61 ps, 346 ps (SS) | own check |
+| rx clock trees across the hierarchy | 80 ps skew, 350 ps insertion | | 13 ps, 259 to 267 ps (SS) | own check |
+| Port registers to top flops (R6) | 50 ps | | 54 to 59 ps at SS (open) | own check |
+| Flat timing, func and shift | met | | func met; shift FF hold -24 ps (open) | own check |
+| Gray pointer buses | 0.8 ns, 150 ps spread | | 154 ps, 82 ps (SS) | own check |
+| Static IR drop | 1.0% partition, 2.0% top | 0.10% | 1.49% | sign-off |
+| Power, workload | | 2.38 mW | 92.2 mW (79 mW in SRAMs) | sign-off |
+| DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | sign-off |
+| SLVT share | 35% of cells at most | 0.2% | 2.7% | own check |
+| Scan shift through 25 chains, four-state reset | pass | | pass, pass | own check |
+| Die | 58% and 53% at the start | 112.8 x 30.0 um | 219.4 x 128.0 um | specification |
+| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 | 22,590 | sign-off |
+| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 99.2% | sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28, 18 | 29, 17 | sign-off |
 
 The locked sign-off limits give 38,000 and 34,000 planned cells, twice the 19,000 and
-17,000 of the requirements; the synthesized sizes above are held against the requirements'
-figures in the specification.
+17,000 of the requirements, so the size check passes against a looser figure; the
+synthesized sizes are held against the requirements' figures in the specification. The
+partition's mutants that survive are listed, with the reason no bench sees them, in the
+specification's verification plan.
 
 ## Building and testing
 
@@ -53,14 +64,14 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It runs the testbench at both levels with its mutants, the partition's flow through
-placement with its floorplan check and its equivalence check, and the early sign-off of the
-constraints at both levels, and ends with a line `N passed, N failed`. Other targets:
+It runs the testbench at both levels with its coverage and mutants, the partition's flow
+through placement with its floorplan check and its equivalence check, and the early sign-off
+of the constraints at both levels, and ends with a line `N passed, N failed`. Other targets:
 
 | Command | What it does |
 |---|---|
 | `make gbx_port-place`, `make gbx_top-place` | synthesis, floorplan and placement of a level |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off of each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS and its views, the top's ECO stage, then the sign-off of each level and the project's own checks |
 | `make model` | the two protocol models (needs the Debian package rumur; not run in CI) |
 | `make -f tools/sim.mk sim-all` | the twelve testbench runs in the four-state simulator |
 | `make -f tools/checks.mk checks` | flat timing, clock trees, Gray pointer buses, SLVT share, scan shift and reset checks |
