@@ -84,6 +84,7 @@ export HOLD_SLACK_MARGIN      = 10
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/after_global_route.tcl
+export SCAN_ENABLE_REPAIR_AFTER_GRT = 1
 export POST_DETAIL_ROUTE_TCL  = $(COMMON_DIR)/after_detail_route.tcl
 
 # Finish
