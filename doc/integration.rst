@@ -32,7 +32,7 @@ the fast view the slow clock-to-output and hides hold misses at the level above.
 Placement and power
 -------------------
 
-The top is 219.8 x 128.0 um. Its PCS ports are on the west edge, each beside its
+The top is 219.4 x 128.0 um. Its PCS ports are on the west edge, each beside its
 partition, the two output streams on the east edge below the keep-out (output 0 south of
 output 1), and APB, ``core_clk``, ``core_rst_n`` and the test ports on the south edge. The
 30 x 30 um keep-out at the northeast corner is blocked on every layer, including power, and
@@ -69,5 +69,9 @@ output, so a chain of odd length delivers its pattern inverted.
 Status
 ------
 
-The design is not signed off. The open items, with their figures, are listed in
-``signoff/pending``, and the runs that produced the figures in the runs table.
+Both levels are signed off in every mode and corner (runs 012 and 019 of the runs table).
+The RTL is frozen at commit 68ff1bb. The items still open, with their figures, are listed in
+``signoff/pending``. Among them, the flat timing of the whole design, which integration
+should repeat with the chip's own clock tree, finds the partitions' port registers 54 to 59
+ps from the top flops they talk to at SS, against 50 ps, and a shift-mode hold miss of 24 ps
+at FF on the functional inputs of one partition's rx-side synchronizers.
