@@ -57,3 +57,12 @@ at FF ``u_port0``'s rx side is then late enough to miss hold by 24 ps on the fun
 ``scan_en`` deselects in shift. The wider leaves also moved the core tree, and the port
 registers now stand 54 to 59 ps from the top flops they talk to (R6 asks for 50). Both stay
 open in signoff/pending.
+
+A clean clone of commit e763523 then ran ``make signoff``: it rebuilt the partition to the
+same layout, the top to the same routed database and the same ECO, gave SIGNOFF PASS at both
+levels, and its own checks failed only on the two flat timing items above, with the same
+figures (58.7 ps of port register skew at ``u_port0``, -24.3 ps of shift hold at FF). An
+earlier clean rebuild had given the partition the scan-enable repair after global routing,
+which its signed-off layout never had, and the top then missed shift hold at the PCS inputs
+by 51 ps; that repair now runs only at the top.
+

@@ -22,6 +22,11 @@ command's own checks: the project's flat timing check across the hierarchy misse
 register skew target and a shift-mode hold at FF, and the locked limits plan twice the
 requirements' cell counts.
 
+`make signoff` in a clean clone of commit e763523 rebuilt both levels from the RTL to GDS,
+ran the top's ECO stage, gave SIGNOFF PASS at both levels with the same figures, and ended
+with the project's own checks, of which only the flat timing check failed, as listed
+(30 minutes on 8 threads).
+
 ## Targets and results
 
 "Sign-off" figures come from the whole `signoff run` of each level on the layouts named
