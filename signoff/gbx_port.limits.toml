@@ -33,3 +33,8 @@ uncertainty_ns = [0.010, 0.075]
 
 [routing]
 top_layer = "M5"
+
+# Outline at RTL freeze: 112.8 x 30.0 um, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3384

@@ -69,3 +69,8 @@ macro_mw.fakeram7_256x34 = 1.5
 [[goal]]
 figure = "bench_blocks_per_kcycle"
 min = 3125
+
+# Outline at RTL freeze: 219.4 x 128.0 um, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28084
