@@ -15,8 +15,8 @@ yaml_zeros = {$(subst :0,: 0,$(subst $(space),$(comma)$(space),$(patsubst %,%:0,
 # Both start from the resets, since data registers have none, and the stages of synthesis
 # guide the search, which found no relation without them.
 define equiv_rules
-.PHONY: $(1)-eqcheck
-$(1)-eqcheck: $(call ORFS_RESULTS,$(1))/3_place.odb
+.PHONY: $(1)-equivalence
+$(1)-equivalence: $(call ORFS_RESULTS,$(1))/3_place.odb
 	rm -rf $(call EQUIV_DIR,$(1))
 	mkdir -p $(call EQUIV_DIR,$(1))/in
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SS_LIBERTY),--lib $(lib)) --remove-port scan_out \

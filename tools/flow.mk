@@ -127,3 +127,6 @@ $(1)-views: $(1)-final
 	$(call abstract_view,$(1),typical,TC)
 	$(call abstract_view,$(1),fast,BC)
 endef
+
+# Equivalence of the placed partition with its RTL
+include tools/eqcheck.mk
