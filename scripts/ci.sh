@@ -33,7 +33,7 @@ step top-mutants signoff run signoff/gbx_top.toml --only mutants --out "$logs/to
 step floorplan-cases make check-cases
 step port-place make gbx_port-place
 step port-floorplan make gbx_port-check
-step port-equivalence make gbx_port-eqcheck
+step port-equivalence make gbx_port-equivalence
 
 # Constraints of every level
 step port-early signoff run signoff/gbx_port.toml --early build/gbx_port/placed.def --out "$logs/port-early" -j 4
