@@ -717,9 +717,10 @@ any assertion.
        restarted, one shorter than two rx cycles, and a status read in the first cycle after
        each. No stale block reaches an output.
    * - ``core_reset``
-     - A core reset in mid-traffic and one while an rx clock is stopped, with APB reads and
-       writes during it and in its first cycle after. Ports are disabled after it, relock
-       once enabled and count no errors before that.
+     - A core reset in mid-traffic, one while an rx clock is stopped and one while
+       ``core_clk`` is held, with APB reads and writes during it and in its first cycle
+       after. Ports are disabled after it, relock once enabled and count no errors or
+       buffer overflows before that.
    * - ``apb_reset``
      - An APB reset during a status read of a port held in rx reset, then a read and a
        write that each get their own answer, and a transfer in the first cycle after the

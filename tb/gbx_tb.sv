@@ -1064,12 +1064,18 @@ module gbx_tb;
     expect_read(GROUP, error ? 32'h0 : 32'h0_1357A);
   endtask
 
-  // Words in flight may still leave after the reset is asserted, then only a new start
-  task automatic core_reset_pulse(real hold_ns);
+  // Words in flight may still leave after the reset is asserted, then only a new start.
+  // With core_held, core_clk stops as the reset falls and runs again 100 ns after it rises, so
+  // the rx side of every buffer leaves its hold while the core side is still held.
+  task automatic core_reset_pulse(real hold_ns, bit core_held = 0);
     model.allow_restart(newest_position());
     model.open_register_window();
     model.registers = new();
     pin_checks_on = 0;
+    if (core_held) begin
+      @(negedge core_clk);
+      core_running = 0;
+    end
     core_rst_n = 1'b0;
     repeat (4) @(posedge apb_clk);
 
@@ -1082,6 +1088,10 @@ module gbx_tb;
     @(posedge apb_clk);
     #2;
     core_rst_n = 1'b1;
+    if (core_held) begin
+      #100;
+      core_running = 1;
+    end
     first_access_after_core_reset();
     restart_schedule();
     pin_checks_on = 1;
@@ -1127,6 +1137,12 @@ module gbx_tb;
     core_reset_pulse(60.0);
     #200;
     rx_running[1] = 1;
+    relock_after_core_reset();
+
+    // With core_clk held, while every port keeps its lock and sends data. Each rx side must
+    // wait for its core side before it writes, or its buffer fills against a stale read
+    // pointer and counts overflows.
+    core_reset_pulse(60.0, 1);
     relock_after_core_reset();
   endtask
 
@@ -1765,9 +1781,9 @@ module gbx_tb;
     end
     case (test_name)
       "calendar", "apb_reset": watchdog_ns = 40000.0;
-      "core_reset", "errors": watchdog_ns = 60000.0;
+      "errors": watchdog_ns = 60000.0;
       "traffic": watchdog_ns = 100000.0;
-      "skew_fast", "skew_slow", "skew_split": watchdog_ns = 70000.0;
+      "skew_fast", "skew_slow", "skew_split", "core_reset": watchdog_ns = 70000.0;
       "rx_reset": watchdog_ns = 90000.0;
       "lock_loss": watchdog_ns = 110000.0;
       "clock_stop": watchdog_ns = 130000.0;
