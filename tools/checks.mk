@@ -163,3 +163,19 @@ checks-cases: $(CHECKS_DIR)/cells/seq_delayed.v
 	  SIM_TOP=$(CASES_DIR)/top_valid_unreset.v > $(CASES_DIR)/xprop.log 2>&1
 	grep -q '^XPROP FAIL' $(CASES_DIR)/xprop/xprop.log
 	@echo "every check failed on its bad input"
+
+# The Gray pointer document must refuse a cut log and a missing one
+.PHONY: gray-doc-cases
+checks-cases: gray-doc-cases
+gray_doc = $(PYTHON) scripts/gray_pointer_doc.py --commit cases --out $(CASES_DIR)/gray_pointers.rst
+
+gray-doc-cases:
+	mkdir -p $(CASES_DIR)
+	$(gray_doc) --log SS=$(CASES)/gray_report.SS.log --log FF=$(CASES)/gray_report.FF.log
+	! $(gray_doc) --log SS=$(CASES)/gray_report_cut.SS.log --log FF=$(CASES)/gray_report.FF.log \
+	  2> $(CASES_DIR)/gray_doc_cut.log
+	grep -q 'cannot parse bus line' $(CASES_DIR)/gray_doc_cut.log
+	! $(gray_doc) --log SS=$(CASES)/gray_report.SS.log --log FF=$(CASES_DIR)/no_such.FF.log \
+	  2> $(CASES_DIR)/gray_doc_missing.log
+	grep -q 'FF: no log' $(CASES_DIR)/gray_doc_missing.log
+	@echo "the Gray pointer document refused a cut log and a missing one"
