@@ -103,3 +103,48 @@ signoff:
 	done; \
 	$(MAKE) -k -f tools/checks.mk checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Hand-off views of each level for the chip, written from its final layout
+# No layout is rebuilt here. The top's final database is the ECO variant's where that is
+# newer than the routed one, and the merged GDS must come from the same database.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+final_results = $(if $(shell test $(call ORFS_RESULTS,$(1),eco)/6_final.odb -nt $(call ORFS_RESULTS,$(1))/6_final.odb && echo eco),$(call ORFS_RESULTS,$(1),eco),$(call ORFS_RESULTS,$(1)))
+HANDOFF_MACROS_gbx_top = $(SRAM_LIBERTY) $(HANDOFF_DIR)/gbx_port/gbx_port_$(1).lib
+HANDOFF_LEFS_gbx_port = $(LEFS_gbx_port)
+HANDOFF_LEFS_gbx_top = $(LEFS_gbx_port) $(KIT_LEF)/fakeram7_256x34.lef $(HANDOFF_DIR)/gbx_port/gbx_port.lef
+HANDOFF_PARTS_gbx_top = gbx_port
+
+.PHONY: handoff gbx_port-handoff gbx_top-handoff
+handoff: gbx_port-handoff gbx_top-handoff
+gbx_top-handoff: gbx_port-handoff
+
+gbx_port-handoff gbx_top-handoff: %-handoff: $(BUILD)/%/final.gds $(BUILD)/%/final.odb
+	cmp -s $(BUILD)/$*/final.odb $(call final_results,$*)/6_final.odb || \
+	  { echo "$*-handoff: $(BUILD)/$*/final.gds was not written from $(call final_results,$*)"; exit 1; }
+	rm -rf $(HANDOFF_DIR)/$*
+	mkdir -p $(HANDOFF_DIR)/$*/logs
+	cp $(BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(call final_results,$*)/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_DIR)/$*/
+	$(call handoff_view,$*,SS,$(call final_results,$*)/6_final.odb,$(HANDOFF_DIR)/$*,$(call HANDOFF_MACROS_$*,SS))
+	$(call handoff_view,$*,TT,$(call final_results,$*)/6_final.odb,$(HANDOFF_DIR)/$*,$(call HANDOFF_MACROS_$*,TT))
+	$(call handoff_view,$*,FF,$(call final_results,$*)/6_final.odb,$(HANDOFF_DIR)/$*,$(call HANDOFF_MACROS_$*,FF))
+	$(call handoff_check,$*,$(HANDOFF_DIR)/$*,$(HANDOFF_CORNERS),$(HANDOFF_LEFS_$*),$(call HANDOFF_MACROS_$*,SS))
+	$(PYTHON) scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --database $(call final_results,$*)/6_final.odb \
+	  --gds $(BUILD)/$*/final.gds --commit $$(git rev-parse --short HEAD) --corners $(HANDOFF_CORNERS) \
+	  --parts $(HANDOFF_PARTS_$*)
+
+# Gray pointer report as a document
+# The check is run again at SS and FF, and the document is written even where a bus misses a
+# limit, so that the table shows it. The target then fails.
+GRAY_DOC ?= doc/gray_pointers.rst
+GRAY_LOGS ?= $(BUILD)/checks
+.PHONY: gray-report-doc
+gray-report-doc:
+	mkdir -p $(GRAY_LOGS)
+	rm -f $(GRAY_LOGS)/gray_report.SS.log $(GRAY_LOGS)/gray_report.FF.log
+	@status=0; $(MAKE) --no-print-directory -f tools/checks.mk gray-report CORNERS="SS FF" CHECKS_DIR=$(GRAY_LOGS) || status=1; \
+	$(PYTHON) scripts/gray_pointer_doc.py --log SS=$(GRAY_LOGS)/gray_report.SS.log --log FF=$(GRAY_LOGS)/gray_report.FF.log \
+	  --commit $$(git rev-parse --short HEAD) --out $(GRAY_DOC) || exit 1; \
+	test $$status -eq 0 || { echo "gray-report-doc: $(GRAY_DOC) written, but the Gray pointer check failed"; exit 1; }
