@@ -19,7 +19,7 @@ TARGETS = {
         "utilization": 53.0,
         "chains": {"first_bit": 16, "count": 9},
         "top_layer": "M7",
-        "power_layers": {"M1", "M2", "M5", "M8", "M9"},
+        "power_layers": {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
         "keepout": 30.0,
         "channel_max": 12.0,
         "bank_columns": [[0, 1, 2], [3, 4, 5], [6, 7]],
