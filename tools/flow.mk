@@ -30,6 +30,7 @@ endef
 # Place and route of one level through the stock flow, from our netlist
 ORFS_RESULTS = $(abspath $(BUILD))/$(1)/orfs/results/asap7/$(1)/$(or $(2),base)
 PNR_HOOKS_gbx_top = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/pnr_parts.tcl
+PNR_HOOKS_gbx_port = POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_routed_repair.tcl ROUTED_HOLD_MARGIN=10 ROUTED_SETUP_MARGIN=20
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
   REPO_DIR=$(CURDIR) SDC_FILE=$(SDC_$(1)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
