@@ -17,5 +17,17 @@ if {[info exists ::env(SCAN_ENABLE_REPAIR_AFTER_GRT)] && $::env(SCAN_ENABLE_REPA
   estimate_parasitics -global_routing
 }
 
+# Shift-mode hold again on the routed estimate, where a level names its shift constraints
+if {[info exists ::env(SHIFT_SDC)]} {
+  global_route -start_incremental
+  set shift_estimate -global_routing
+  source $::env(COMMON_DIR)/shift_hold.tcl
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 set ::env(STAGE_REPORT) global_route
 source $::env(COMMON_DIR)/report_stage.tcl

@@ -58,8 +58,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 20
-# Hold inside the block reads a few picoseconds worse in flat timing than alone
-export HOLD_SLACK_MARGIN      = 10
+# Hold inside the block read 8 ps worse at sign-off than the flow's estimate, and up to 5 ps
+# worse again in flat timing at the top. A margin of 25 ps took 4,100 buffers on the scan
+# links alone, so repair aims 15 ps past it.
+export HOLD_SLACK_MARGIN      = 15
+# Shift-mode hold is repaired beside the functional mode, with the top's test clock budget
+export SHIFT_SDC              = $(REPO_DIR)/constraints/gbx_port.shift.sdc
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/after_global_route.tcl
