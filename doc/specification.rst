@@ -72,7 +72,12 @@ asynchronous to all of them.
 
 Each clock root has a clock mux (wrapper ``clock_mux``) at the top beside its port, which
 selects ``test_clk`` when ``test_mode`` is 1. In ``shift`` a partition sees ``test_clk`` on
-both of its clock ports, and its constraints name that clock ``test_clk``.
+both of its clock ports. Its constraints name the clock at ``core_clk`` ``test_clk`` and the
+one at ``rx_clk`` ``test_clk_rx``, with the same edges, so that the paths between the two
+pins carry the test clock budget given under Budgets. In the layout the rx clock mux takes
+its test input from the core tree, so the test clock reaches both pins of a partition along
+one branch (see Budgets). The netlist keeps the function of the RTL, since the core tree
+carries ``test_clk`` whenever the rx mux selects it.
 
 Reset synchronizers
 -------------------
@@ -529,7 +534,9 @@ Across the die that gives 4.3 um of strip, 112.8 um of partition, 12 um for W, s
 shorts on M6 beside the partitions, where the PCS wires and their buffers meet. Utilization is standard-cell
 area over the core less partitions, macros and keep-out, and starts at 58% in the partition
 and 53% at the top. A channel is any gap between two of the partitions, macros, keep-out and
-die edge, and none is wider than 12 um.
+die edge, and none is wider than 12 um. On the top's last layout the floorplan check measures
+53.0% at the floorplan and a widest channel of 12.00 um, so the outline that the macro columns
+and the 12 um channels set gives the starting utilization exactly.
 
 The keep-out is 30 x 30 um at the northeast corner and covers every layer, including
 routing and power. It holds the die's process and temperature monitor.
@@ -631,6 +638,27 @@ about 60 ps of clock derate between the two trees and the 30 ps of setup uncerta
 partition's constraints every ``core_clk`` port therefore has 0.65 ns of input or output
 delay. Giving the whole period to the two levels would let both pass while the flat path
 fails by about 95 ps.
+
+Test clock at the partition
+---------------------------
+
+In ``shift`` one test clock reaches both clock pins of a partition, at ``core_clk`` through
+the core tree and at ``rx_clk`` through the rx clock mux in the port strip. The paths between
+the two sides (the Gray pointers and the other synchronizer inputs, the buffer words and the
+status data) are timed in that mode, and a stuck-at capture with the test clock uses the same
+paths with ``scan_en`` low. The partition is therefore closed for a gap of up to 40 ps either
+way between the two arrivals. Its shift constraints add the 40 ps to the uncertainty of every
+path between ``test_clk`` and ``test_clk_rx``, and the flow repairs hold in both modes at
+once.
+
+The top has to keep each partition's gap inside 40 ps at every corner. A test clock wire of
+its own to the port strip would not do that. It runs about 200 um to the muxes against a
+core tree of four buffer stages, so its delay is mostly wire while the core side's is mostly
+cells, and a gap balanced at SS grew by about 25 ps at FF. The rx mux's test input is
+therefore joined to the core tree on the branch that leads to the partition's core pin, and
+the flow keeps the tap up that branch whose gap is smallest at both corners. What remains is
+the mux and the wire to the strip against the tree buffers below the tap. The ECO stage
+reports the gap of every partition on sign-off's extraction.
 
 IR drop
 -------
