@@ -43,41 +43,28 @@
     }
   ],
   "bench": {
-    "top": "gbx_tb",
-    "instance": "dut.u_port0",
+    "top": "gbx_port_tb",
     "files": [
-      "rtl/clock_mux.sv",
-      "rtl/sram_256x34.sv",
-      "rtl/gbx_bank_schedule.sv",
-      "rtl/gbx_aligner.sv",
-      "rtl/gbx_write_window.sv",
-      "rtl/gbx_block_store.sv",
-      "rtl/gbx_reader.sv",
-      "rtl/gbx_oh_rebuild.sv",
-      "rtl/gbx_core.sv",
-      "rtl/gbx_regfile.sv",
-      "rtl/gbx_apb_bridge.sv",
-      "rtl/gbx_top.sv",
       "model/gbx_model_pkg.sv",
-      "tb/gbx_bench_pkg.sv",
-      "tb/gbx_tb.sv"
+      "tb/gbx_port_bench_pkg.sv",
+      "tb/gbx_port_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=traffic",
-      "+test=workload",
-      "+test=skew_fast",
-      "+test=skew_slow",
-      "+test=skew_split",
+      "+test=odd_words",
+      "+test=crc",
+      "+test=lock_loss",
+      "+test=calendar",
+      "+test=back_pressure",
+      "+test=enable",
       "+test=rx_reset",
       "+test=core_reset",
-      "+test=apb_reset",
-      "+test=calendar",
-      "+test=errors",
-      "+test=lock_loss",
-      "+test=clock_stop"
+      "+test=clock_stop",
+      "+test=long_repeat",
+      "+test=multiframe_search"
     ]
   },
   "spec": "doc/specification.rst",

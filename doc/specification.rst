@@ -773,6 +773,105 @@ any assertion.
        mid-traffic, and ``core_clk`` held for 100 ns. Status reads of an unclocked port end
        in an error, and a buffer overflow is counted.
 
+Sustained test
+--------------
+
+The sustained test is the three skew runs. Each brings the gearbox up with R = 1, written
+through ``OH_REPEAT``, so that a multiframe is 2,816 blocks (3.6 us) instead of about 2.6
+million. The four ports reach their multiframe starts about 300 ns apart, the aligner takes
+them on multiframe 3, and traffic then runs at fixed rx clock offsets until core cycle
+47,300. A few closing register reads end each run below 48,000 core cycles. ``core_clk`` runs
+at exactly 1.0 ns.
+
+.. list-table:: Parameters of the skew runs
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Run
+     - rx clock offset, ports 0 to 3 (ppm)
+     - Start behind port 0, ports 0 to 3 (ns)
+     - Block 1 in the PCS word
+   * - ``skew_fast``
+     - +100, +100, +100, +100
+     - 0, 300, 112.5, 205.3
+     - second
+   * - ``skew_slow``
+     - -100, -100, -100, -100
+     - 0, 300, 112.5, 205.3
+     - first
+   * - ``skew_split``
+     - -100, -100, +100, +100
+     - 0, 4, 304, 296
+     - first
+
+The starts are rounded to whole rx words and come on top of fixed rx clock phases of 0, 0.9,
+1.7 and 2.3 ns, so the skew that the testbench measures between the multiframe starts of the
+earliest and the latest port is a little over 300 ns. In ``skew_split`` ports 2 and 3 gain
+about 0.7 ns per multiframe on ports 0 and 1, and port 2 starts 304 ns late so that it is
+just over 300 ns late at the alignment. Note that in ``skew_fast`` and ``skew_slow`` all
+ports share one offset, so the skew keeps its value through the run, and that in
+``skew_split`` it shrinks. No run lets the skew grow after the alignment.
+
+Every data block carries its port and serial number in bits 32 to 10 and a hash of both in
+the other bits, so that it can be told from every other block of the run. From the alignment
+on, the reference model predicts each output word from its position in the stream and
+compares both outputs, all 132 bits and ``outj_frame_start``, in every cycle in which
+``outj_valid`` is high. A block that is missing, repeated, out of order or paired with
+another index changes the word, and each such word counts as four lost blocks. At the end of
+the sustained part every position that all four ports have sent must leave within 400 core
+cycles, and each data position still missing counts as four lost blocks as well.
+
+A run passes only if no block is lost, ``ALIGN_LOSS`` reads 0, ``STATUS`` reads 0x1F and no
+port has counted a buffer overflow, so a loss cannot hide behind a drop and a new alignment.
+The skew at the alignment must also measure 300 to 305 ns, and the output rate must be at
+least 0.75 words per cycle in every step of at most 4,000 cycles.
+
+The results below were taken at commit 43218e9.
+
+.. list-table:: Results of the skew runs
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 8 8 8
+
+   * - Run
+     - Aligned at cycle
+     - Skew at alignment (ns)
+     - Skew at multiframe 13 (ns)
+     - Cycles after alignment
+     - Blocks checked
+     - Blocks lost
+     - Longest gap (cycles)
+     - Run length (cycles)
+   * - ``skew_fast``
+     - 8,734
+     - 300.39
+     - 300.39
+     - 38,593
+     - 109,636
+     - 0
+     - 7
+     - 47,745
+   * - ``skew_slow``
+     - 8,734
+     - 300.45
+     - 300.45
+     - 38,593
+     - 109,612
+     - 0
+     - 7
+     - 47,765
+   * - ``skew_split``
+     - 8,750
+     - 302.07
+     - 294.86
+     - 38,577
+     - 109,636
+     - 0
+     - 5
+     - 47,745
+
+All three runs pass with ``ALIGN_LOSS`` at 0, ``STATUS`` at 0x1F and no buffer overflow on
+any port. Each output carried about 30,150 words after the alignment, over ten multiframes.
+
 Assertions
 ----------
 
@@ -821,18 +920,239 @@ every bank and in both halves, and the ``errors`` run checks the error block and
 of each bank. Every run also passes on the synthesized and on the final netlist, from three
 random starts and from all ones.
 
-Some mutants of the partition survive every run, and we list them as known weaknesses of
-the bench rather than as design faults:
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
 
-* The toggling registers ``omf_wrong_q`` and ``omf_last_q`` of the overhead locator. Every
-  frame is 4 x (10R + 1) rx words, an even number, and these registers are read only at block
-  1 positions an even number of words after they were written, so an inverted toggle returns
-  to the right value before it is used.
-* The core-side reset pipeline of the partition (``u_core_reset_pipe`` and
-  ``u_core_reset_sync``, a stage stuck at 1). During a core reset the elastic buffer's read
-  hold keeps the partition's outputs low for longer than the pipeline's depth, and the top
-  drives ``port_enable`` and ``stat_req`` from the same ``core_rst_n`` through a synchronizer
-  of the same depth, so no bench of the top can see the shortened reset.
+The port partition has its own testbench, ``gbx_port_tb`` (``tb/gbx_port_tb.sv`` with
+``tb/gbx_port_bench_pkg.sv``), which is the main bench of ``designs/gbx_port.json``. It drives
+``gbx_port`` at its ports only, at its default ``EB_DEPTH``, with ``test_mode``, ``scan_en``
+and ``scan_in`` at 0. The top's testbench still runs on the partition as an extra bench, but
+sign-off counts only the partition's own bench at a release, so this bench reaches the bars
+by itself.
+
+The PCS streams come from the instance source of the reference model. The bench can flip or
+replace any block, recompute the CRC-16 of a frame over its blocks as sent, skip a block to
+slip the stream and insert invalid words. A reference of the rx side, written from the
+sections Overhead format and lock and Port partition, takes every word that the partition
+takes in. It runs the locator (search, confirmation, frame lock, the two OMF falls, the miss
+and OMF error rules), the CRC-16 check, the extraction and the counters. It gives the buffer
+word expected for each rx word and every status value.
+
+Each buffer word is compared with its rx word in all 152 bits, with only the bits that the
+specification leaves open masked. The taker pulses ``eb_ready`` at the full rate of one word
+every other cycle, at random or not at all, and checks that a word holds until it is taken
+and is still shown in the cycle after its take. No expected word may be skipped except
+around a disable or a reset, and in a stall, where the skipped words must equal the
+overflow count at status address 0x07. The status master follows the register file's
+four-phase handshake, with the 256-cycle limit counted from the access, and checks that
+``stat_ack`` never rises without a request and that ``stat_rdata`` holds while ``stat_ack``
+is high. Status values are read with the stream paused, so that each one is exact.
+``port_locked`` must follow the reference's multiframe lock once both have been stable for
+40 ns, and ``eb_valid``, ``port_locked`` and ``stat_ack`` must be 0 from the third core edge
+of either reset. Every run ends with the buffer drained, every expected word delivered and
+the data block count at 0x20 equal to the blocks taken.
+
+.. list-table:: Runs of the partition testbench
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does and checks
+   * - ``traffic``
+     - R = 1 with random invalid words and a random taker. Lock from enable, all 64 status
+       addresses before and after a change of every far-end field, block 1 look-alikes in
+       data positions, and status reads given up after 1 to 14 cycles.
+   * - ``odd_words``
+     - R = 2 with overhead block 1 in the second half of every PCS word and another rx
+       phase. Lock, all status addresses and new far-end fields.
+   * - ``crc``
+     - Bad frames before frame lock (not counted), then a bad block 1, 2 or 3 in each field
+       (group, C, RPF, instance, PHY map, calendars, CR, CA, CRC and the zero bits). Each is
+       read right after the frame, so a field taken from a bad frame would show.
+       ``oh_crc_bad`` and the raw ``oh_c``, ``oh_cr`` and ``oh_ca`` are checked word by word.
+   * - ``lock_loss``
+     - Misses of three kinds (sync, type, O code) and one OMF error that keep the lock, five
+       misses across a multiframe start, two OMF errors, a one-block slip and a third frame
+       lock loss, each with the exact end of the stream and the multiframe of the relock.
+   * - ``multiframe_search``
+     - R = 2. A missing block 1 with other C, RPF and group bits under a matching CRC, whose
+       fields must not be taken. Then, with block 1 in either half of the word, a miss between
+       the two OMF falls, and an OMF error or a miss where the second fall is due.
+   * - ``calendar``
+     - Two calendar switches (CR, CA, then C) and the remote fault, word by word and in
+       status address 0x00.
+   * - ``back_pressure``
+     - 28 stalls, one at every read pointer value of the two laps, each keeping exactly 15
+       words (the 14 buffer words and the one on ``eb_data``). A slow random taker with
+       overflows, and short stalls while the stream pauses, which lose nothing.
+   * - ``enable``
+     - ``oh_repeat`` written while enabled (no effect), a disable (no lock loss counted, the
+       fields kept), a new R taken while disabled, and a port enabled again alone with the
+       wrong R, which must not lock.
+   * - ``rx_reset``
+     - A reset in mid-traffic with a status read that waits through it, a read in the first
+       cycle after the release, and a pulse shorter than an rx cycle. The counters and fields
+       are 0 afterwards and the port locks again.
+   * - ``core_reset``
+     - A reset during a status read whose answer is up, with a read in the first cycle after
+       the release (the counters are kept), ``port_enable`` held and ``oh_repeat`` written in
+       the first cycle, a request held over edges 1 to 6 only (never answered) and the enable
+       probe described below.
+   * - ``clock_stop``
+     - A status read with ``rx_clk`` stopped, which ends at the limit and leaves no late
+       answer, an answer stuck high while the clock is stopped, and an rx reset with the clock
+       stopped, which holds the core side at once.
+   * - ``long_repeat``
+     - R = 1023, frame lock and a full status read.
+
+The twelve runs take about 2.3 s together in Verilator, of which ``long_repeat`` takes
+0.6 s.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the specification leaves a choice, the bench takes the reading below. Each one was
+checked against the RTL once the bench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Reading
+   * - ``slot`` and ``oh_num`` of a block or word that has none
+     - Not checked. ``mfs`` is 0 on a block that is not valid.
+   * - ``oh_c``, ``oh_cr`` and ``oh_ca`` of a word whose overhead block follows its first
+       valid block
+     - Either the value before that overhead block or the one after it.
+   * - ``mfs`` after a frame 0 whose block 1 is missing
+     - Either value.
+   * - CRC-16 in a frame whose block 1 is missing
+     - Checked and counted, as in every frame of the frame lock.
+   * - C and the extracted fields of a frame whose block 1 is missing
+     - Not taken, even when the CRC-16 passes.
+   * - Words kept through a stall
+     - ``EB_DEPTH`` words in the buffer and the one on ``eb_data``, 15 in all.
+   * - Status bit 2 in a read that starts in the first cycle after an rx reset
+     - Not checked, because the enable synchronizer leaves its reset at about the same time.
+
+Mutants
+~~~~~~~
+
+Sign-off draws the same 30 mutants over all modules and 20 in control logic. The partition
+bench alone catches 28 of 30 and 20 of 20, and one more is proved equivalent. With the top's
+bench as an extra bench, 29 of 30 are caught. Lines and branches are at 100% and 99.4% with
+the partition bench alone. The branch not reached is the ``test_mode`` arm of
+``reset_sync``.
+
+Unlike the top's bench, this bench also catches the core-side reset pipeline. The
+enable probe holds ``port_enable`` high through a core reset and releases it so that core
+edge 6 falls 0.3 to 0.7 ns before an rx edge. Block 1 of a frame comes in the word that the
+input register takes on the next rx edge. A correct partition takes ``port_enable`` on edge
+7, so that word reaches the locator before the two-flop synchronizer does, and frame lock
+comes one frame later. A partition whose core side runs two edges early (stage 1 of
+``u_core_reset_sync`` stuck at 1) confirms on that block 1 and shows frame lock a frame
+early at status address 0x00. A request held only over edges 1 to 6 cannot show the early
+release, because the partition masks ``stat_ack`` and ``port_locked`` until the buffer's
+read side is ready, which comes later.
+
+The tests for the mutants that the first version of the bench missed were each seen to fail
+on a hand-mutated copy of the RTL outside the repository:
+
+=============================================  =====================================  ==========================
+Mutant                                         Test                                   Failing run on the copy
+=============================================  =====================================  ==========================
+bit 1 of the lock loss count stuck at 0        a third frame lock loss                ``lock_loss``
+Gray decode of the read pointer on the write   a stall at every read pointer value    ``back_pressure``, each of
+side, one stage stuck at 0                                                            the four stages
+``start_seen`` stuck at 1 after a found        OMF error and miss where the second    ``multiframe_search``
+block 1 (``u_step1``)                          fall is due, block 1 in either half
+fifth-miss condition inverted for              one miss between the falls, block 1    ``multiframe_search``
+``start_seen`` (``u_step1``)                   in either half
+``oh_found`` stuck at 1                        missing block 1 with other fields      ``multiframe_search``
+stage 1 of ``u_core_reset_sync`` stuck at 1    enable probe                           ``core_reset``
+=============================================  =====================================  ==========================
+
+Two mutants survive the partition bench, and no port of the partition in functional mode can
+observe either of them:
+
+* ``omf_wrong_q`` of the overhead locator loaded inverted (survivor 7). The register is
+  written at every block 1 in multiframe lock and read only at the next block 1, and it
+  toggles once per valid word in between. Frames are 4 x (10R + 1) words long, an even
+  number, and R can change only while the port is disabled, when the locator is held in
+  search. An inverted value is therefore always back to the right one when it is read.
+  Invalid words, slips and either half of the word do not change this, because the register
+  moves only on valid words and is read only at a block 1 position of the same frame lock.
+  The mutant is equivalent in every reachable state.
+* ``rst_n_in`` inverted in the ``test_mode`` arm of ``u_rx_reset_sync`` (survivor 13). The
+  arm is selected only when ``test_mode`` is 1, which the partition bench holds at 0 as the
+  functional mode requires. The top's bench, whose test mode check raises ``test_mode``,
+  catches it.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The twelve runs pass on ``build/gbx_port/synth.v`` and on the final netlist, from three random
+starts and from all ones (24 of 24). A first attempt failed in ``crc``, ``lock_loss`` and
+``rx_reset`` from every start. The cause was in the bench and not in the netlists: in the
+simulator an assignment to a new associative array entry made the entry before its old value
+was read, so under random initialization the flip masks of the corrupted blocks took random
+bits. The bench now reads the old mask first, and the same runs also pass in RTL with
+``+verilator+rand+reset+1`` and ``+2``.
+
+Open items
+~~~~~~~~~~
+
+* ``eb_ready`` cannot be raised in the first cycle after a reset, because ``eb_valid`` is
+  still 0 then and the interface forbids a take without a word (an RTL assertion checks it).
+* Saturation of the 16-bit counters and the wrap of the 32-bit block count are not reached
+  in runs of this length.
+* The partition bench prints no ``blocks_per_kcycle`` figure, and its first run is
+  ``traffic``. The partition's recorded ``bench_blocks_per_kcycle``, ``bench_cycles`` and
+  power figures came from the top's bench and must be recorded again.
+
+Survivors at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check leaves three survivors that no port can be shown to observe under
+this specification. Each was run through all twelve runs on a copy of the RTL with the change
+made by hand.
+
+The reset value of the pin-cycle counter ``t`` in ``gbx_bank_schedule`` (bit 0 inverted, so
+that ``t`` starts at 1). The offers are registered from the next count, so from the first
+edge after the reset the mutant runs the same schedule one cycle ahead, and reads and writes
+still never share a bank. The windows write whichever bank is offered and the reader issues
+on ``pin_parity`` wherever the schedule stands, so every block is written and read in the
+same order and only the cycle in which a word leaves moves, by up to about eight cycles. In
+``skew_fast`` the first word after the alignment leaves at cycle 8,740 instead of 8,733. This
+specification leaves the phase of ``t`` after a core reset free, and the rx clocks are
+asynchronous to ``core_clk``, so no check written from it can tell the two apart. Every run
+passes with the mutant, with the same alignment starts and no lost block.
+
+The ``oh_push`` condition of the ``has_bad`` flags in the overhead rebuild of output 1
+(inverted). The registered ``oh_num`` holds the number of the overhead block of the last
+word taken, 0 for a word without one, and a window takes at most every other cycle. The
+mutant therefore sets the CRC flag of the open queue entry one cycle after the push instead
+of with it, and clears the flag of the next entry to be opened one frame early, just after
+the entry before it has been opened. The early clear could only matter with all eight
+entries in use, which needs port 2 seven frames (560 data blocks at R = 1) ahead of the
+reader, and the 480-block rule drops the alignment before that. The late set holds the
+``[OH, PAD]`` word of overhead block 3 for one more cycle when the reader is waiting for
+port 2. With the mutant every run passes and puts out exactly the same words as without it,
+only in other cycles in ``traffic`` and ``errors``. We count it as equivalent, because this
+specification sets no latency for overhead words.
+
+The rx reset of ``at_oh_q`` in the overhead locator (``rst_n`` stuck at 1, so that only a
+disabled port clears it). The port enable synchronizer (``u_enable_sync``) takes the same
+``rx_rst_pipe_n``, so the first rx edge of any rx reset also clears ``enabled``, which stays
+low until at least the second edge after it, and the other arm of the same condition clears
+``at_oh_q`` on the next edge. In the one cycle between, the locator is in search,
+``word_valid`` is 0 and its registered outputs are reset, except ``block_slot``, which
+travels with ``block_enter`` at 0 and is never written into the buffer. From the second edge
+on the state is the same with and without the mutant, so no output of the partition can
+differ, in ``test_mode`` too. This is a true equivalent that the sign-off proof did not
+finish on the full design. All twelve runs put out the same words in the same cycles with
+and without it.
 
 Own scripts
 -----------

@@ -14,7 +14,24 @@ sdc = ["constraints/gbx_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/gbx_port.shift.sdc"]
 
-# The top's bench, which tests the partition, holds the SRAMs
+# In shift the rx pin's branch of the test clock is a clock of its own, with the test period
+[[timing.clock]]
+name = ["test_clk_rx"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.075]
+
+# The top's bench runs the partition as u_port0 beside the store, whose SRAMs need the model
+[[extra_bench]]
+top = "gbx_tb"
+files = ["rtl/clock_mux.sv", "rtl/sram_256x34.sv", "rtl/gbx_bank_schedule.sv", "rtl/gbx_aligner.sv",
+         "rtl/gbx_write_window.sv", "rtl/gbx_block_store.sv", "rtl/gbx_reader.sv", "rtl/gbx_oh_rebuild.sv",
+         "rtl/gbx_core.sv", "rtl/gbx_regfile.sv", "rtl/gbx_apb_bridge.sv", "rtl/gbx_top.sv",
+         "model/gbx_model_pkg.sv", "tb/gbx_bench_pkg.sv", "tb/gbx_tb.sv"]
+plusargs = ["+test=traffic", "+test=workload", "+test=skew_fast", "+test=skew_slow", "+test=skew_split",
+            "+test=rx_reset", "+test=core_reset", "+test=apb_reset", "+test=calendar", "+test=errors",
+            "+test=lock_loss", "+test=clock_stop"]
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
