@@ -62,12 +62,14 @@ if {$mode eq "func"} {
     expr {($early + $late) / 2.0}
   }
 
-  puts "\nPort register skew on core_clk (at most 50 ps)"
-  puts [format "%-10s %6s %9s  %s" partition pairs "skew ps" "worst pair"]
+  puts "\nPort register skew on core_clk (at most 50 ps); offset is port register less top flop"
+  puts [format "%-10s %6s %9s %9s %9s  %s" partition pairs "skew ps" "least ps" "most ps" "worst pair"]
   foreach partition $partitions {
     set worst 0.0
     set worst_pair "none"
     set pairs 0
+    set least ""
+    set most ""
     foreach pin [get_pins $partition/*] {
       if {[get_property $pin direction] eq "input"} {
         set outside [registers_at [get_fanin -to $pin -startpoints_only -flat]]
@@ -85,7 +87,14 @@ if {$mode eq "func"} {
             continue
           }
           incr pairs
-          set skew [expr {abs([middle [dict get $arrivals $port_register]] - [middle [dict get $arrivals $top_register]])}]
+          set offset [expr {[middle [dict get $arrivals $port_register]] - [middle [dict get $arrivals $top_register]]}]
+          if {$least eq "" || $offset < $least} {
+            set least $offset
+          }
+          if {$most eq "" || $offset > $most} {
+            set most $offset
+          }
+          set skew [expr {abs($offset)}]
           if {$skew > $worst} {
             set worst $skew
             set worst_pair "$port_register / $top_register"
@@ -93,7 +102,8 @@ if {$mode eq "func"} {
         }
       }
     }
-    puts [format "%-10s %6d %9.1f  %s" $partition $pairs $worst $worst_pair]
+    puts [format "%-10s %6d %9.1f %9s %9s  %s" $partition $pairs $worst \
+      [expr {$pairs ? [format %.1f $least] : "-"}] [expr {$pairs ? [format %.1f $most] : "-"}] $worst_pair]
     if {$pairs == 0} {
       lappend faults "$partition: no core_clk register pairs across its boundary"
     }
