@@ -3,42 +3,62 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# Both modes at both corners where the level names its shift constraints, since shift-mode
+# hold is repaired here alone at the top: the test clock drives the APB and core trees
+# alike, so crossings that the functional constraints leave without a hold check are timed
+# in that mode.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_SHIFT_SDC)]} {
+  set ::env(SHIFT_SDC) $::env(ECO_SHIFT_SDC)
+  source $::env(COMMON_DIR)/shift_mode.tcl
+} else {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set shift_scenes {slow fast}
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Sign-off's own parasitics, one file a corner
-foreach {corner file} {slow SS fast FF} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$file.spef
+foreach scene $shift_scenes {
+  set file [expr {[string match *slow $scene] ? "SS" : "FF"}]
+  read_spef -corner $scene $::env(ECO_SPEF_DIR)/$file.spef
 }
 
-# Test clock into the partitions
-# The tree step balances each partition's rx and core pins for shift mode on placement
-# estimates, which put the core tree about 80 ps early. With the extracted wires, each rx
-# mux's test input gets a buffer for every 35 ps that its core pin still arrives after its
-# rx pin.
-proc driven_from_port {net port hops} {
-  for {set hop 0} {$hop < $hops && $net != "NULL"} {incr hop} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return 1
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
+# Test clock gap at each partition
+# The tree step joins each rx mux's test input to the core tree on placement estimates,
+# which put the gap up to 40 ps off the extracted one. On sign-off's extraction the gap is
+# measured again at both corners, and where it is over 40 ps either way the mux's test input
+# moves one buffer up or down the branch, if the buffer's own delay brings the gap closer
+# to zero at both corners. A tap is always the output of a tree buffer, never the clock
+# mux's own output. The moved tap's wires are routed again below.
+proc shift_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+  if {![regexp {\(shift_probe \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    utl::error FLW 982 "no test clock at $pin in scene $scene"
   }
-  return 0
+  expr {($early + $late) / 2.0}
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc worst_of {gaps} {
+  tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]
+}
+
+# Delay of a tree buffer at each corner
+proc stage_delays {buffer} {
+  set name [$buffer getName]
+  lmap scene {slow fast} {expr {[shift_arrival $name/Y $scene] - [shift_arrival $name/A $scene]}}
+}
+
+set tap_nets {}
 if {[info exists ::env(TEST_CLOCK_PORT)]} {
   set block [ord::get_db_block]
   set test_port [get_ports $::env(TEST_CLOCK_PORT)]
@@ -47,28 +67,61 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
   set_case_analysis 1 [get_ports test_mode]
   create_clock -name shift_probe -period 10000 $test_port
   set_propagated_clock [get_clocks shift_probe]
-  set delays {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst findITerm rx_clk] == "NULL" || [$inst findITerm core_clk] == "NULL"} {
       continue
     }
     set name [$inst getName]
-    set gap [expr {[get_property [get_pins $name/core_clk] arrival_max_rise] - [get_property [get_pins $name/rx_clk] arrival_max_rise]}]
-    foreach iterm [[[$inst findITerm rx_clk] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set mux [$iterm getInst]
+    set gaps [lmap scene {slow fast} {expr {[shift_arrival $name/rx_clk $scene] - [shift_arrival $name/core_clk $scene]}}]
+    utl::info FLW 981 [format "%s: rx pin %+.1f ps (slow) and %+.1f ps (fast) from the core pin in shift" $name {*}$gaps]
+
+    set mux [driver_of [[$inst findITerm rx_clk] getNet]]
+    set test_pin [$mux findITerm A2]
+    set tap [$test_pin getNet]
+    set move ""
+    if {[worst_of $gaps] > 40.0} {
+      # The branch from the partition's core pin up to the tap
+      set branch {}
+      set net [[$inst findITerm core_clk] getNet]
+      while {$net != "NULL" && $net != $tap} {
+        lappend branch $net
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          set net "NULL"
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      set choices {}
+      set driver [driver_of $tap]
+      set upper [expr {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] ? [driver_of [[$driver findITerm A] getNet]] : ""}]
+      if {[lindex $gaps 0] > 0 && $upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+        set shifted [lmap gap $gaps delay [stage_delays $driver] {expr {$gap - $delay}}]
+        lappend choices [list [[$driver findITerm A] getNet] $shifted]
+      }
+      if {[lindex $gaps 0] < 0 && $net == $tap && [llength $branch] > 0} {
+        set child [lindex $branch end]
+        set shifted [lmap gap $gaps delay [stage_delays [driver_of $child]] {expr {$gap + $delay}}]
+        lappend choices [list $child $shifted]
+      }
+      foreach choice $choices {
+        lassign $choice target shifted
+        if {[worst_of $shifted] < [worst_of $gaps] - 5.0} {
+          set move $choice
+        }
       }
     }
-    set test_pin ""
-    foreach iterm [$mux getITerms] {
-      if {[$iterm isInputSignal] && [driven_from_port [$iterm getNet] $::env(TEST_CLOCK_PORT) 20]} {
-        set test_pin "[$mux getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    set count [expr {$gap > 17.5 ? int(round($gap / 35.0)) : 0}]
-    utl::info FLW 981 [format "%s: core pin %.1f ps after the rx pin in shift, %d buffers into %s" $name $gap $count $test_pin]
-    if {$count > 0 && $test_pin ne ""} {
-      dict set delays $test_pin [list $name $count]
+    if {$move ne ""} {
+      lassign $move target shifted
+      $mux setDoNotTouch 0
+      $test_pin disconnect
+      $test_pin connect $target
+      $mux setDoNotTouch 1
+      lappend tap_nets $tap $target
+      utl::info FLW 984 [format "%s: test clock tap moved from %s to %s, gap about %+.1f ps (slow) and %+.1f ps (fast)" \
+        $name [$tap getName] [$target getName] {*}$shifted]
+    } elseif {[worst_of $gaps] > 60.0} {
+      utl::warn FLW 983 "$name: the test clock gap is over the partition's budget of 60 ps"
     }
   }
   delete_clock [get_clocks shift_probe]
@@ -98,32 +151,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {[info exists delays]} {
-  dict for {pin entry} $delays {
-    lassign $entry name count
-    set mux [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-    $mux setDoNotTouch 0
-    for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
-        -buffer_name ${name}_test_eco -net_name ${name}_test_eco
-    }
-    $mux setDoNotTouch 1
-  }
-}
-
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
-
-# Hold in shift mode, which the flow never repairs: the test clock drives the APB and core
-# trees alike, so crossings that the functional constraints leave without a hold check are
-# timed there. The shift constraints go on top of the functional ones, which then come back.
-if {[info exists ::env(ECO_SHIFT_SDC)]} {
-  unset_case_analysis [get_ports {test_mode test_clk scan_en}]
-  read_sdc $::env(ECO_SHIFT_SDC)
-  set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
+foreach scene $shift_scenes {
+  utl::info FLW 985 [format "after the ECO's repair, %s: setup %.1f ps, hold %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 
 foreach inst $locked {
@@ -153,6 +185,9 @@ dict for {name net} $touched {
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+foreach net $tap_nets {
+  dict set touched [$net getName] $net
 }
 utl::info FLW 980 "[dict size $touched] nets rerouted"
 

@@ -85,7 +85,8 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] > 0} {
 # Flops that placement spread along the gaps between the partitions share leaves whose wires
 # run up to 60 um, and one such leaf of a BUFx8 reached 69 ps of clock slew at TT against 60.
 # A leaf whose sinks span more than CLOCK_LEAF_SPAN (40 um at the top) gets the strongest
-# clock buffer.
+# clock buffer. Only nets that end on registers count as leaves: widening trunk buffers as
+# well had moved the whole tree against the partitions' pins.
 set block [ord::get_db_block]
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set widened 0
@@ -94,18 +95,21 @@ foreach net [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? [$block getNets] : {}}
     continue
   }
   set driver ""
+  set trunk 0
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isBlock] || [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 1
     } else {
       lassign [$iterm getAvgXY] - x y
       lappend xs $x
       lappend ys $y
     }
   }
-  if {$driver eq "" || [llength $xs] < 2 || ![string match BUFx* [[$driver getMaster] getName]]} {
+  if {$driver eq "" || $trunk || [llength $xs] < 2 || ![string match BUFx* [[$driver getMaster] getName]]} {
     continue
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
@@ -181,96 +185,257 @@ dict for {clock entry} $means {
   pad_root $clock [tree_root [lindex $entry 0]] [list mean_clock_arrival $clock slow] $latest
 }
 
-# A partition balances its rx and core trees inside, but at the top its rx pin must stay
-# early, since the PCS inputs are timed from the rx clock's source. In shift mode the test
-# clock reaches both pins, so the test clock's way into each rx clock mux gets the delay
-# instead, which functional timing never sees. The arrivals are taken from the test clock
-# itself, as in shift mode, because its wire to the rx muxes in the port strip is long.
-# Taken from the functional clocks, the gap had put 130 ps of buffers where the wire already
-# made the rx pin late, and flat timing in shift missed hold inside the partitions by 96 ps.
-proc shift_gap {name} {
-  expr {[get_property [get_pins $name/core_clk] arrival_max_rise] - [get_property [get_pins $name/rx_clk] arrival_max_rise]}
+# Clock arrival at a pin in one scene, midway between early and late, or nothing where the
+# named clock does not reach the pin
+proc pin_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc arrival_of {pin clock scene} {
+  set time [pin_arrival $pin $clock $scene]
+  if {$time eq ""} {
+    utl::error FLW 984 "no arrival of $clock at $pin in scene $scene"
+  }
+  return $time
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set partitions [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] && [$inst findITerm rx_clk] != "NULL" && [$inst findITerm core_clk] != "NULL" ? $inst : [continue]}
+}]
+
+# Partition core pins against the top flops
+# A partition's port registers stand its own insertion behind its core_clk pin, which its
+# views give as the clock tree path of that pin. Each pin is moved up the tree, or delayed,
+# until those registers fall midway between the earliest and latest top flops that they
+# talk to, at the slow and the fast corner alike. A move is one buffer stage, about 20 ps at
+# SS, and the placement estimate of the offset was up to 20 ps off the extracted one, so a
+# pin within 20 ps of the middle stays where the tree builder put it.
+proc quoted_after {text marker from} {
+  set at [string first $marker $text $from]
+  if {$at < 0} {
+    return ""
+  }
+  set first [expr {$at + [string length $marker]}]
+  string range $text $first [expr {[string first "\"" $text $first] - 1}]
+}
+
+proc view_insertion {view pin slew} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr {$start + 5}]]
+  set body [string range $text $start $end]
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $body]
+    set rise [string first "cell_rise(" $body $at]
+    if {$start < 0 || $at < 0 || $rise < 0} {
+      utl::error FLW 985 "$view has no $kind on $pin"
+    }
+    set template [string range $body [expr {$rise + 10}] [expr {[string first ")" $body $rise] - 1}]]
+    set values [split [quoted_after $body "values(\"" $rise] ,]
+    set index [split [quoted_after $text "index_1(\"" [string first "lu_table_template($template)" $text]] ,]
+    set value [lindex $values end]
+    for {set k 0} {$k < [llength $index] - 1} {incr k} {
+      set low [lindex $index $k]
+      set high [lindex $index [expr {$k + 1}]]
+      if {$slew <= $high} {
+        set fraction [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+        set value [expr {[lindex $values $k] + $fraction * ([lindex $values $k+1] - [lindex $values $k])}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2.0}]
+}
+
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set registers [get_full_name [$pin instance]] [get_full_name $pin]
+}
+
+proc partners {partition} {
+  upvar registers registers
+  set found {}
+  foreach pin [get_pins $partition/*] {
+    if {[get_property $pin direction] eq "input"} {
+      set ends [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+      set ends [get_fanout -from $pin -endpoints_only -flat]
+    }
+    foreach end $ends {
+      set name [get_full_name [$end instance]]
+      if {[dict exists $registers $name]} {
+        dict set found [dict get $registers $name] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc partner_middle {partner_pins scene} {
+  set times {}
+  foreach pin $partner_pins {
+    set time [pin_arrival $pin core_clk $scene]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+}
+
+proc port_offset {partition middle scene} {
+  set view $::env(REPO_DIR)/build/gbx_port/gbx_port_$scene.lib
+  set slew [get_property [get_pins $partition/core_clk] slew_max_rise]
+  expr {[arrival_of $partition/core_clk core_clk $scene] + [view_insertion $view core_clk $slew] - $middle}
+}
+
+proc worst_offset {partition middles} {
+  set offsets [lmap scene {slow fast} {port_offset $partition [dict get $middles $scene] $scene}]
+  list [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] {*}$offsets
+}
+
+if {[info exists ::env(PARTITION_CORE_ALIGN)]} {
+  foreach inst $partitions {
+    set name [$inst getName]
+    set partner_pins [lsearch -all -inline -not [partners $name] "$name/*"]
+    set middles {}
+    foreach scene {slow fast} {
+      dict set middles $scene [partner_middle $partner_pins $scene]
+      if {[dict get $middles $scene] eq ""} {
+        utl::error FLW 989 "$name talks to no top flop on core_clk"
+      }
+    }
+    set core_pin [$inst findITerm core_clk]
+    set before [worst_offset $name $middles]
+    set best $before
+    set moves 0
+    while {[lindex $best 1] > 20.0 && $moves < 3} {
+      set net [$core_pin getNet]
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      $core_pin disconnect
+      $core_pin connect [[$driver findITerm A] getNet]
+      estimate_parasitics -placement
+      set trial [worst_offset $name $middles]
+      if {[lindex $trial 0] >= [lindex $best 0]} {
+        $core_pin disconnect
+        $core_pin connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set best $trial
+      incr moves
+    }
+    set delays 0
+    while {[lindex $best 1] < -20.0 && $delays < 4} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/core_clk] \
+        -buffer_name ${name}_core_delay -net_name ${name}_core_delay
+      estimate_parasitics -placement
+      set best [worst_offset $name $middles]
+      incr delays
+    }
+    utl::info FLW 986 [format "%s: port registers %+.1f ps (slow) and %+.1f ps (fast) from the middle of %d top flops, then %+.1f and %+.1f after %d moves up and %d delays" \
+      $name [lindex $before 1] [lindex $before 2] [llength $partner_pins] [lindex $best 1] [lindex $best 2] $moves $delays]
+  }
+}
+
+# Test clock into the rx muxes
+# In shift mode the test clock reaches a partition's core pin through the core tree and its
+# rx pin through the rx clock mux. The mux's test input is taken from the core tree on the
+# branch to that partition's core pin, so that both pins follow one branch and their gap,
+# the mux and some wire against a few tree buffers, tracks across corners. The gap must stay
+# within the partition's budget of 60 ps either way, and of the taps up the branch the one
+# with the smallest gap at either corner is kept. A tap is always the output of a tree
+# buffer: on the clock mux's own output the four wires to the strip slowed the whole core
+# tree by 160 ps. The ECO stage checks the gap again on the extracted wires.
+proc shift_gap {name scene} {
+  expr {[arrival_of $name/rx_clk shift_probe $scene] - [arrival_of $name/core_clk shift_probe $scene]}
+}
+
+proc worst_gap {name} {
+  set gaps [lmap scene {slow fast} {shift_gap $name $scene}]
+  list [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]] {*}$gaps
 }
 
 if {[info exists ::env(TEST_CLOCK_PORT)]} {
   set test_port [get_ports $::env(TEST_CLOCK_PORT)]
+  set test_net [[$block findBTerm $::env(TEST_CLOCK_PORT)] getNet]
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis $test_port
   set_case_analysis 1 [get_ports test_mode]
   create_clock -name shift_probe -period 10000 $test_port
   set_propagated_clock [get_clocks shift_probe]
-  estimate_parasitics -placement
 
-  set test_net [[$block findBTerm $::env(TEST_CLOCK_PORT)] getNet]
-  set partitions [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] && [$inst findITerm rx_clk] != "NULL" && [$inst findITerm core_clk] != "NULL" ? [$inst getName] : [continue]}
-  }]
-
-  # Where the test clock's wire makes the rx pins late, the test clock into the core and APB
-  # muxes is delayed instead, so that the core side of every partition moves with it. Each
-  # mux's test pin is found once on the port net, and later buffers go in front of that pin.
-  set own_pins {}
-  foreach inst $clock_muxes {
-    if {[string match u_rx_clk_mux* [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] == $test_net} {
-        lappend own_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  set earliest [tcl::mathfunc::min {*}[lmap name $partitions {shift_gap $name}]]
-  set own_count 0
-  while {$earliest < -17.5 && $own_count < 8 && [llength $own_pins] > 0} {
-    foreach pin $own_pins {
-      set mux_name [string map {. _} [lindex [split $pin /] 0]]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
-        -buffer_name ${mux_name}_test_delay -net_name ${mux_name}_test_delay
-    }
-    estimate_parasitics -placement
-    set earliest [tcl::mathfunc::min {*}[lmap name $partitions {shift_gap $name}]]
-    incr own_count
-  }
-  utl::info FLW 976 [format "%d buffers on the test clock into the core and APB muxes, rx pins then at most %.1f ps late" \
-    $own_count [expr {-$earliest}]]
-
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst findITerm rx_clk] == "NULL" || [$inst findITerm core_clk] == "NULL"} {
-      continue
-    }
+  foreach inst $partitions {
     set name [$inst getName]
-    set rx_net [[$inst findITerm rx_clk] getNet]
-    set mux ""
-    foreach iterm [$rx_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set mux [$iterm getInst]
+    set mux [driver_of [[$inst findITerm rx_clk] getNet]]
+    set test_pin ""
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] == $test_net} {
+        set test_pin $iterm
       }
     }
-    set test_pins [lmap iterm [$mux getITerms] {
-      expr {[$iterm getNet] == $test_net ? "[$mux getName]/[[$iterm getMTerm] getName]" : [continue]}
-    }]
-    if {[llength $test_pins] == 0} {
-      continue
+    if {$test_pin eq ""} {
+      utl::error FLW 987 "[$mux getName] has no input on the test clock"
     }
-    set before [shift_gap $name]
-    set gap $before
-    set count 0
-    while {$gap > 17.5 && $count < 12} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $test_pins] \
-        -buffer_name ${name}_test_delay -net_name ${name}_test_delay
+
+    set tap [[$inst findITerm core_clk] getNet]
+    set best ""
+    for {set level 0} {$level < 3 && $tap != "NULL"} {incr level} {
+      set driver [driver_of $tap]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      $test_pin disconnect
+      $test_pin connect $tap
       estimate_parasitics -placement
-      set gap [shift_gap $name]
-      incr count
+      set trial [worst_gap $name]
+      if {$best eq "" || [lindex $trial 0] < [lindex $best 0]} {
+        set best $trial
+        set best_tap $tap
+      }
+      set driver [driver_of $tap]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set tap [[$driver findITerm A] getNet]
     }
-    utl::info FLW 974 [format "%s: %d buffers on the test clock into %s, core pin %.1f ps after the rx pin, then %.1f" \
-      $name $count [$mux getName] $before $gap]
+    $test_pin disconnect
+    $test_pin connect $best_tap
+    estimate_parasitics -placement
+    utl::info FLW 974 [format "%s: test clock into %s from %s, rx pin %+.1f ps (slow) and %+.1f ps (fast) from the core pin" \
+      $name [$mux getName] [$best_tap getName] [lindex $best 1] [lindex $best 2]]
+    if {[lindex $best 0] > 50.0} {
+      utl::warn FLW 988 "$name: the test clock gap is within 10 ps of the partition's budget"
+    }
   }
 
   delete_clock [get_clocks shift_probe]
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
 }
+
 foreach inst $clock_muxes {
   $inst setDoNotTouch 1
 }
@@ -335,6 +500,10 @@ estimate_parasitics -placement
 # Hold repair stops at a fifth of the design in buffers by default. Scan links across gated
 # branches and the SRAM inputs need more than that at the top.
 repair_timing_helper -max_buffer_percent 40
+if {[info exists ::env(SHIFT_SDC)]} {
+  set shift_estimate -placement
+  source $::env(COMMON_DIR)/shift_hold.tcl
+}
 detailed_placement
 check_placement -verbose
 

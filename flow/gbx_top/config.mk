@@ -76,6 +76,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export TEST_CLOCK_PORT        = test_clk
+# Each partition's core pin is moved in the tree until its port registers sit midway between
+# the top flops that they talk to
+export PARTITION_CORE_ALIGN   = 1
 export CLOCK_LEAF_SPAN        = 40
 export ECO_SHIFT_SDC          = $(REPO_DIR)/constraints/gbx_top.shift.sdc
 export SETUP_SLACK_MARGIN     = 20
