@@ -3,13 +3,13 @@
 # Test clock
 # The top's clock muxes put test_clk on both clock ports, but along different branches, so
 # each port gets a clock of its own with the same edges. The top holds the gap between the
-# two arrivals to 60 ps either way at every corner, and the paths between the two clocks
+# two arrivals to 40 ps either way at every corner, and the paths between the two clocks
 # carry that gap as extra uncertainty.
 create_clock -name test_clk -period 10000 [get_ports core_clk]
 create_clock -name test_clk_rx -period 10000 [get_ports rx_clk]
 set_clock_uncertainty -setup 75 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
-set test_pin_gap 60
+set test_pin_gap 40
 set_clock_uncertainty -setup [expr {75 + $test_pin_gap}] -from [get_clocks test_clk] -to [get_clocks test_clk_rx]
 set_clock_uncertainty -setup [expr {75 + $test_pin_gap}] -from [get_clocks test_clk_rx] -to [get_clocks test_clk]
 set_clock_uncertainty -hold [expr {10 + $test_pin_gap}] -from [get_clocks test_clk] -to [get_clocks test_clk_rx]

@@ -646,12 +646,12 @@ In ``shift`` one test clock reaches both clock pins of a partition, at ``core_cl
 the core tree and at ``rx_clk`` through the rx clock mux in the port strip. The paths between
 the two sides (the Gray pointers and the other synchronizer inputs, the buffer words and the
 status data) are timed in that mode, and a stuck-at capture with the test clock uses the same
-paths with ``scan_en`` low. The partition is therefore closed for a gap of up to 60 ps either
-way between the two arrivals. Its shift constraints add the 60 ps to the uncertainty of every
+paths with ``scan_en`` low. The partition is therefore closed for a gap of up to 40 ps either
+way between the two arrivals. Its shift constraints add the 40 ps to the uncertainty of every
 path between ``test_clk`` and ``test_clk_rx``, and the flow repairs hold in both modes at
 once.
 
-The top has to keep each partition's gap inside 60 ps at every corner. A test clock wire of
+The top has to keep each partition's gap inside 40 ps at every corner. A test clock wire of
 its own to the port strip would not do that. It runs about 200 um to the muxes against a
 core tree of four buffer stages, so its delay is mostly wire while the core side's is mostly
 cells, and a gap balanced at SS grew by about 25 ps at FF. The rx mux's test input is
@@ -661,13 +661,19 @@ tree buffers below the tap, and since both sides are driven from one buffer the 
 less than 10 ps from SS to FF. The tap cannot move to the clock mux's own output, because
 the four wires to the strip then slowed the whole core tree by 160 ps.
 
-The budget follows from the gaps that sign-off's extraction gave on the layouts built this
-way: -4 to +49 ps at SS and -1 to +40 ps at FF (rx pin later) with taps up to one buffer below
-the mux, the highest that a tap may go. Placement estimates were up to 40 ps off these, so the flow picks
-the tap on estimates and the ECO stage measures every gap again on the extracted wires,
-moves a tap by one buffer where that brings a gap over 40 ps back towards zero, and warns of
-a gap over 60 ps. A budget of 60 ps leaves 10 ps over the worst gap seen, and costs the
-partition hold buffers on its crossing paths only.
+The budget is a trade between the top and the partition's Gray pointers. Every picosecond
+of it is hold padding at FF on the crossings from ``core_clk`` to ``rx_clk``, where the
+partition's own rx tree is already about 30 ps later than its core tree, and about twice
+that delay at SS. With 60 ps the padded read pointer bits spread 160 ps at SS between their
+earliest and latest arrival, against the 150 ps of the Gray pointer target, although the
+bits were within 20 ps of each other, since most of the spread is the rise and fall and the
+derate of one padded path. With 40 ps less padding is needed. The top's gaps on sign-off's
+extraction were -4 to +49 ps at SS and -1 to +40 ps at FF (rx pin later) over the layouts
+built with taps up to one buffer below the mux, the highest that a tap may go. Placement
+estimates were up to 40 ps off these, so the flow picks the tap on estimates, the ECO stage
+measures every gap again on the extracted wires, moves a tap by one buffer where that brings
+a gap over 30 ps back towards zero, and warns of a gap over 40 ps, and the flat timing check
+judges the crossings themselves in shift at SS and FF.
 
 IR drop
 -------

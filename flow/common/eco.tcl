@@ -27,7 +27,7 @@ foreach scene $shift_scenes {
 # Test clock gap at each partition
 # The tree step joins each rx mux's test input to the core tree on placement estimates,
 # which put the gap up to 40 ps off the extracted one. On sign-off's extraction the gap is
-# measured again at both corners, and where it is over 40 ps either way the mux's test input
+# measured again at both corners, and where it is over 30 ps either way the mux's test input
 # moves one buffer up or down the branch, if the buffer's own delay brings the gap closer
 # to zero at both corners. A tap is always the output of a tree buffer, never the clock
 # mux's own output. The moved tap's wires are routed again below.
@@ -79,7 +79,7 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
     set test_pin [$mux findITerm A2]
     set tap [$test_pin getNet]
     set move ""
-    if {[worst_of $gaps] > 40.0} {
+    if {[worst_of $gaps] > 30.0} {
       # The branch from the partition's core pin up to the tap
       set branch {}
       set net [[$inst findITerm core_clk] getNet]
@@ -120,8 +120,8 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
       lappend tap_nets $tap $target
       utl::info FLW 984 [format "%s: test clock tap moved from %s to %s, gap about %+.1f ps (slow) and %+.1f ps (fast)" \
         $name [$tap getName] [$target getName] {*}$shifted]
-    } elseif {[worst_of $gaps] > 60.0} {
-      utl::warn FLW 983 "$name: the test clock gap is over the partition's budget of 60 ps"
+    } elseif {[worst_of $gaps] > 40.0} {
+      utl::warn FLW 983 "$name: the test clock gap is over the partition's budget of 40 ps"
     }
   }
   delete_clock [get_clocks shift_probe]

@@ -365,7 +365,7 @@ if {[info exists ::env(PARTITION_CORE_ALIGN)]} {
 # rx pin through the rx clock mux. The mux's test input is taken from the core tree on the
 # branch to that partition's core pin, so that both pins follow one branch and their gap,
 # the mux and some wire against a few tree buffers, tracks across corners. The gap must stay
-# within the partition's budget of 60 ps either way, and of the taps up the branch the one
+# within the partition's budget of 40 ps either way, and of the taps up the branch the one
 # with the smallest gap at either corner is kept. A tap is always the output of a tree
 # buffer: on the clock mux's own output the four wires to the strip slowed the whole core
 # tree by 160 ps. The ECO stage checks the gap again on the extracted wires.
@@ -426,7 +426,7 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
     estimate_parasitics -placement
     utl::info FLW 974 [format "%s: test clock into %s from %s, rx pin %+.1f ps (slow) and %+.1f ps (fast) from the core pin" \
       $name [$mux getName] [$best_tap getName] [lindex $best 1] [lindex $best 2]]
-    if {[lindex $best 0] > 50.0} {
+    if {[lindex $best 0] > 30.0} {
       utl::warn FLW 988 "$name: the test clock gap is within 10 ps of the partition's budget"
     }
   }
