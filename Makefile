@@ -38,7 +38,7 @@ route: gbx_port-views gbx_top-views
 
 # Floorplan and scan targets on the placed design
 define check_rules
-.PHONY: $(1)-check $(1)-image $(1)-final-image $(1)-doc-image
+.PHONY: $(1)-check $(1)-image $(1)-final-image $(1)-doc-image $(1)-floorplan-image
 $(1)-check: $(1)-place
 	$(PYTHON) scripts/check_floorplan.py $(1) --floorplan $(BUILD)/$(1)/floorplan.def \
 	  --placed $(BUILD)/$(1)/placed.def --config flow/$(1)/config.mk $(if $(filter gbx_top,$(1)),--lef $(BUILD)/gbx_port/gbx_port.lef)
@@ -58,6 +58,13 @@ $(1)-doc-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/final.def \
 	  IMAGE_FILE=doc/images/$(1).png IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION_$(1)) \
 	  openroad -exit flow/common/save_image.tcl > $(BUILD)/$(1)/doc_image.log 2>&1
+
+# The README's floorplan picture, from the placed design, so that no routing hides the
+# partitions, SRAM columns, channels and keep-out
+$(1)-floorplan-image: $(1)-place
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/placed.def \
+	  IMAGE_FILE=doc/images/$(1)_floorplan.png IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION_$(1)) \
+	  openroad -exit flow/common/save_image.tcl > $(BUILD)/$(1)/floorplan_image.log 2>&1
 endef
 DOC_IMAGE_RESOLUTION_gbx_port = 0.15
 DOC_IMAGE_RESOLUTION_gbx_top  = 0.3
