@@ -48,6 +48,8 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 018-top-grid-straps-and-strip       gbx_top   sign-off      +138.2       0         +2.2       1116 (7)        0    4871
 019-shift-balance-and-eco           gbx_top   sign-off      failed (8)   n/a       -0.4       n/r             0    4865
 019-shift-balance-and-eco           gbx_top   sign-off      +152.7       0         +10.6      n/r             0    4890
+020-test-clock-and-core-pins        gbx_port  sign-off (9)  +140.3       0         +13.2      n/r             0    2253
+020-test-clock-and-core-pins        gbx_top   ECO           +62.7        0         +5.6       n/r             0    n/r
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -71,3 +73,6 @@ windows and the incremental route stopped with GRT-0232.
 
 (8) Setup met; one shift-mode hold path at FF missed by 0.4 ps before the ECO stage. The
 second row is after the ECO stage.
+
+(9) The timing, logic, layout and deck groups of sign-off, on the partition with the 40 ps
+test clock budget. The top's row is the ECO stage's own estimate on sign-off's extraction.
