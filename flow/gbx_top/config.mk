@@ -37,8 +37,6 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 
 # Floorplan
 export TOP_HEIGHT         = 127.98
-# Outline fixed at RTL freeze
-export TOP_WIDTH          = 219.402
 export UTILIZATION_TARGET = 53
 export STRIP_WIDTH        = 4.320
 export PARTITION_PITCH    = 32.40
