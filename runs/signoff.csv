@@ -1,31 +1,30 @@
 name,figure,value
-gbx_port,bench_blocks_per_kcycle,3125
-gbx_port,bench_cycles,162398
-gbx_port,cell_area_um2,2186.77
+gbx_port,bench_cycles,25797
+gbx_port,cell_area_um2,2252.93
 gbx_port,core_area_um2,3319.88
 gbx_port,die_area_um2,3380.8
 gbx_port,excepted_endpoints,474
 gbx_port,exceptions,16
-gbx_port,hold_slack_ns,0.00225
+gbx_port,hold_slack_ns,0.013155
 gbx_port,max_delays_ns,0.8
 gbx_port,period_ns,1
-gbx_port,power_mw,2.38382
-gbx_port,setup_slack_ns,0.144945
+gbx_port,power_mw,2.15949
+gbx_port,setup_slack_ns,0.140261
 gbx_port,synth_cells,8904
 gbx_port,timed_endpoints,15513
-gbx_port,wire_length_um,66358.7
+gbx_port,wire_length_um,66927.6
 gbx_top,bench_blocks_per_kcycle,3125
 gbx_top,bench_cycles,162398
-gbx_top,cell_area_um2,4890.22
-gbx_top,core_area_um2,27960.6
-gbx_top,die_area_um2,28079.1
+gbx_top,cell_area_um2,4957.29
+gbx_top,core_area_um2,27967.5
+gbx_top,die_area_um2,28086
 gbx_top,excepted_endpoints,204
 gbx_top,exceptions,12
-gbx_top,hold_slack_ns,0.010565
+gbx_top,hold_slack_ns,0.005589
 gbx_top,max_delays_ns,0.8
 gbx_top,period_ns,1
-gbx_top,power_mw,92.1609
-gbx_top,setup_slack_ns,0.152716
-gbx_top,synth_cells,22590
+gbx_top,power_mw,91.8136
+gbx_top,setup_slack_ns,0.06548
+gbx_top,synth_cells,22663
 gbx_top,timed_endpoints,27561
-gbx_top,wire_length_um,430501
+gbx_top,wire_length_um,493439
