@@ -841,7 +841,8 @@ port has counted a buffer overflow, so a loss cannot hide behind a drop and a ne
 The skew at the alignment must also measure 300 to 305 ns, and the output rate must be at
 least 0.75 words per cycle in every step of at most 4,000 cycles.
 
-The results below were taken at commit 43218e9.
+The results below are those of the sign-off bench runs in the clean rebuild of commit
+575aa54 (run 021), the same as at commit 43218e9.
 
 .. list-table:: Results of the skew runs
    :header-rows: 1
