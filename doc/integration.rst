@@ -1,77 +1,691 @@
+=============================
 Verbena-GBX integration notes
 =============================
 
-Verbena-GBX is delivered as one hard macro, ``gbx_top``, with four copies of the hardened
-partition ``gbx_port`` inside it. The chip places eight copies of ``gbx_top``. These notes
-give what the chip team needs to place, clock, power and time it. Ports and registers are
-given in the Verbena-GBX interface document, and the design in the Verbena-GBX
-specification.
+Verbena-GBX is the receive FlexE gearbox of the chip. It is delivered as one hard macro,
+``gbx_top``, of 219.456 x 127.980 um in ASAP7 at 1.0 GHz. The macro holds four copies of the
+hardened port partition ``gbx_port`` (112.806 x 29.970 um) on its west edge, sixteen
+``fakeram7_256x34`` SRAM macros in six columns, and the top's own logic in the channels
+between them. The chip places eight of these macros. The four PCS streams come in on the west
+edge, the two 100G streams leave on the east edge, and APB, the core clock and the test pins
+are on the south edge. A 30 x 30 um keep-out at the northeast corner is left for the chip.
+
+.. image:: images/gbx_top_floorplan.png
+   :width: 600
+
+The picture shows the placed top of release 1.0 (run 021): the partitions on the west edge
+behind the port strip, the six SRAM columns and the keep-out. In a clean rebuild of the
+release the partition passes every sign-off check and the release bars. The top passes
+every sign-off check in both modes and at SS, TT and FF but one: its die is 219.456 x
+127.980 um (28,086 um2), one column of sites wider than the outline fixed at RTL freeze
+(28,084 um2). The macro is therefore not yet signed off, and the open items are listed under
+Known limits. Runs are numbered as in the runs table (runs/README.rst), and every
+figure below names its run and report. The ports, registers and protocols are given in the
+Verbena-GBX interface document, and the design in the Verbena-GBX specification.
 
 Hand-off views
---------------
+==============
 
-``make route`` builds both levels to GDS, and the views of each level are then in
-``build/LEVEL/``:
+``make handoff`` gathers the views of both levels into ``build/handoff/LEVEL/``, and ``make
+gbx_port-handoff`` or ``make gbx_top-handoff`` does it for one level. The target rebuilds no
+layout. Every view is written from the level's final database, which at the top is the one
+after the ECO stage.
 
-=====================================  =================================================
-View                                   File
-=====================================  =================================================
-layout                                 ``final.gds`` (the top's holds the partition's)
-abstract                               ``gbx_port.lef`` (the partition, for the top)
-timing views, one corner each          ``gbx_port_slow.lib``, ``_typical.lib``, ``_fast.lib``
-netlist                                ``final.v``
-parasitics                             ``final.spef``
-constraints                            ``final.sdc``, and the mode files in
-                                       ``constraints/``
-=====================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
 
-Each timing view was written in a session with its own corner loaded, from constraints
-without a driving cell on the clock ports. A view written with several corners loaded gives
-the fast view the slow clock-to-output and hides hold misses at the level above.
+   * - View
+     - File
+     - How it is written
+   * - layout
+     - ``LEVEL.gds``
+     - The flow's GDS, merged with the cell layouts and with every pin shape drawn on its
+       metal. The top's GDS holds the partition's layout. Its SRAM cell is empty, because the
+       kit's SRAM has no layout (see Known limits).
+   * - abstract
+     - ``LEVEL.lef``
+     - Written from the final database. Every layer in use (M1 to M9, Pad and the implant
+       layers) is blocked over the whole outline, so the chip routes nothing across the macro.
+   * - timing
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - One session per corner, with only that corner's cell libraries loaded, timed on that
+       corner's SPEF with propagated clocks and no source latency. The constraints are the
+       functional ones less ``set_driving_cell`` and the global ``set_timing_derate`` lines.
+   * - netlist
+     - ``LEVEL.v``
+     - The netlist that the flow wrote with the final database.
+   * - parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Extracted in each corner's session with the kit's extraction rules.
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The two mode files of ``constraints/``, copied.
 
-Placement and power
--------------------
+Each timing view is written with its own corner alone. A view written with several corners
+loaded gives the fast view the slow clock-to-output and hides hold misses at the level above.
+The driving cell is left out because the model would otherwise carry the port buffer's delay
+in every arc, and the chip applies its own drivers. The global derates are left out because
+the chip derates the macro's arcs itself. The derate on the SRAMs is a derate on named cells
+and stays in the top's model, since the chip cannot see it.
 
-The top is 219.4 x 128.0 um. Its PCS ports are on the west edge, each beside its
-partition, the two output streams on the east edge below the keep-out (output 0 south of
-output 1), and APB, ``core_clk``, ``core_rst_n`` and the test ports on the south edge. The
-30 x 30 um keep-out at the northeast corner is blocked on every layer, including power, and
-is left for the die's process and temperature monitor.
+In the top's sessions each partition is timed with the partition's own view of the same
+corner, and the SRAMs with their typical view, which is the only one the kit has. The
+constraints derate the SRAMs by 10% on each side (0.90 early, 1.10 late) instead of the 5% of
+the cells, at every corner.
 
-Signals route on M1 to M7. M8 and M9 carry only the power mesh, which the chip's grid must
-join. The 3% of static drop allowed on each rail is shared between the levels, because
-their drops add: 1.0% inside a partition and 2.0% at the top, measured from the top's feed
-points with each SRAM macro counted at 1.5 mW. The chip's grid must therefore hold the
-supply at those feed points.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same
+wire parasitics. Sign-off of run 021 likewise found 91.1 pF of wire capacitance in the top at
+each corner, and the partition's sign-off 10.5 pF. The top's SPEF ends at the partitions'
+pins. The nets inside the partitions are in the partition's SPEF, which must be read under
+each of ``u_port0`` to ``u_port3``, as the project's flat timing check does.
 
-Clocks and resets
------------------
+The constraint files are in ps and fF. They source the sign-off helper
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which puts every port delay on the mean
+clock arrival at the port registers. The chip's timer needs that procedure, or the same
+reference set another way.
 
-``core_clk`` enters on the south edge and reaches the top's flops, the sixteen SRAMs and the
-core side of every partition through one tree. Insertion is at most 600 ps and skew at most
-100 ps across the hierarchy. Each ``rx_clk_N`` has its own tree (350 ps, 80 ps). Port budgets
-count from the mean clock arrival at the port registers, because the chip balances each
-clock across the PCS, the gearbox and the demux, so the chip's tree should deliver the
-clock at each port with the insertion that the timing views state.
+These figures rest on the SRAM's typical view and are estimates:
 
-The three resets are asserted asynchronously and may fall at any time. ``core_rst_n`` must
-stay low for at least 30 ns (three ``apb_clk`` periods), as the interface document explains.
+* the top's setup and hold slack at SS and FF on paths into and out of the SRAMs (the write
+  and read stages), including the sign-off figures of run 021
+* the SRAM share of the workload power at TT, 78.2 mW of the top's 91.8 mW (sign-off of
+  run 021)
+* the top's static IR drop, for which each SRAM is counted at 1.5 mW (sign-off of run 021,
+  ``signoff/gbx_top.toml``)
 
-Test
-----
+Pins
+====
 
-In scan shift ``test_mode`` and ``scan_en`` are 1 and ``test_clk`` runs every domain at
-100 MHz through the clock mux at each root. There are 25 chains: ``scan_in[15:0]`` and
-``scan_out[15:0]`` are the partitions' (four each, three rx and one core), and bits 16 to 24
-the top's own (eight core and one APB). Every chain stage is a scan flop with an inverting
-output, so a chain of odd length delivers its pattern inverted.
+All positions are pin centres from the southwest corner of the level, read from
+``build/gbx_top/final.def`` and ``build/gbx_port/final.def`` (pins as placed since runs 019
+and 012, unchanged in run 021). Within a
+bus the bits rise with the position, bit 0 first. The top has 946 signal pins and no pin on
+its north edge.
 
-Status
-------
+.. list-table:: Top, west edge, M4, 540 pins
+   :header-rows: 1
+   :widths: 44 10 46
 
-Both levels are signed off in every mode and corner (runs 012 and 019 of the runs table).
-The RTL is frozen at commit 68ff1bb. The items still open, with their figures, are listed in
-``signoff/pending``. Among them, the flat timing of the whole design, which integration
-should repeat with the chip's own clock tree, finds the partitions' port registers 54 to 59
-ps from the top flops they talk to at SS, against 50 ps, and a shift-mode hold miss of 24 ps
-at FF on the functional inputs of one partition's rx-side synchronizers.
+   * - Pins
+     - Count
+     - Position (y, um)
+   * - ``rx_rst_n_0``, ``pcs0_valid``, ``pcs0_data[131:0]``
+     - 134
+     - 0.876 to 29.628, beside ``u_port0``
+   * - ``rx_clk_0``
+     - 1
+     - 15.276
+   * - ``rx_rst_n_1``, ``pcs1_valid``, ``pcs1_data[131:0]``
+     - 134
+     - 33.276 to 62.028, beside ``u_port1``
+   * - ``rx_clk_1``
+     - 1
+     - 47.676
+   * - ``rx_rst_n_2``, ``pcs2_valid``, ``pcs2_data[131:0]``
+     - 134
+     - 65.676 to 94.428, beside ``u_port2``
+   * - ``rx_clk_2``
+     - 1
+     - 80.076
+   * - ``rx_rst_n_3``, ``pcs3_valid``, ``pcs3_data[131:0]``
+     - 134
+     - 98.076 to 126.828, beside ``u_port3``
+   * - ``rx_clk_3``
+     - 1
+     - 112.476
+
+Each rx clock pin stands at the middle of its partition's height, among its port's data pins.
+
+.. list-table:: Top, east edge, M4, 268 pins
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Pins
+     - Count
+     - Position (y, um)
+   * - ``out0_valid``, ``out0_frame_start``, ``out0_data[131:0]``
+     - 134
+     - 1.164 to 48.300
+   * - ``out1_valid``, ``out1_frame_start``, ``out1_data[131:0]``
+     - 134
+     - 49.644 to 96.780
+
+The keep-out begins at y = 97.980 um, above the last output pin.
+
+.. list-table:: Top, south edge, M5, 138 pins
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Pins
+     - Count
+     - Position (x, um)
+   * - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 35
+     - 117.804 to 128.460, under channel W
+   * - ``scan_in[24:16]``, ``scan_out[24:16]``
+     - 18
+     - 138.780 to 145.740, under channel M1
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - 166.620 and 170.316, under channel M2
+   * - ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pready``, ``apb_pslverr``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``
+     - 83
+     - 182.316 to 218.700, under the short SRAM columns
+
+The partition's pins matter to the chip only when it reads the top flat with the partition's
+netlist and SPEF. The partition has 353 signal pins, all on M4, and its supply pins are M5
+straps. It stands in the top unrotated, its west edge 4.32 um from the top's west edge.
+
+.. list-table:: Partition, 353 pins on M4
+   :header-rows: 1
+   :widths: 10 46 10 34
+
+   * - Side
+     - Pins
+     - Count
+     - Position (y, um)
+   * - west
+     - ``rx_rst_n``, ``pcs_valid``, ``pcs_data[131:0]``
+     - 134
+     - 0.588 to 29.340
+   * - west
+     - ``rx_clk``
+     - 1
+     - 14.988
+   * - east
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``, ``core_rst_n``, ``port_enable``,
+       ``oh_repeat[9:0]``
+     - 18
+     - 0.588 to 2.844
+   * - east
+     - ``stat_req``, ``stat_addr[5:0]``, ``stat_ack``, ``stat_rdata[31:0]``
+     - 40
+     - 2.988 to 8.172
+   * - east
+     - ``port_locked``, ``eb_valid``, ``eb_ready``, ``eb_data[151:0]``
+     - 155
+     - 8.316 to 28.860
+   * - east
+     - ``scan_out[3:0]``
+     - 4
+     - 29.004 to 29.388
+   * - east
+     - ``core_clk``
+     - 1
+     - 15.036
+
+Keep-out
+========
+
+The 30 x 30 um square at the northeast corner (x from 189.456 um, y from 97.980 um) holds no
+cell, wire, via or power strap on any layer. It is kept for the die's process and temperature
+monitor. In the top's GDS of run 019 the only shapes in it are the die boundary (layer 235/0)
+and one rectangle on layer 31/0 that covers exactly the keep-out. The rows and the power
+straps stop at its edges, and the M9 straps that would cross it end 1 um below it.
+
+Note that the abstract blocks every layer over the whole outline, keep-out included. The
+chip must cut the keep-out out of the LEF's obstructions before it places the monitor there.
+
+Power grid
+==========
+
+The grid is one supply pair, VDD and VSS. The chip joins it on M9, where the supply pins
+are. M8 and M9 carry only the mesh. Signals route on M2 to M7 at the top and on M2 to M5
+inside the partitions, as the wire lengths per layer in both sign-off runs show.
+
+.. list-table:: Grid of the top (flow/gbx_top/pdn.tcl) and of the partition (flow/gbx_port/pdn.tcl)
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Layer
+     - Top
+     - Partition
+   * - M1, M2
+     - rails on every row, 0.018 um
+     - rails on every row, 0.018 um
+   * - M5
+     - straps 0.12 um wide at 5.4 um, which reach the SRAMs' M4 supply pins
+     - straps 0.12 um wide at 2.7 um, the partition's supply pins
+   * - M6
+     - straps 0.288 um wide at 10.8 um, which join the M5 straps and the partitions' pins
+     - none
+   * - M7
+     - straps 0.544 um wide at 10.8 um
+     - none
+   * - M8
+     - horizontal mesh, 1.6 um wide at 10.8 um
+     - none
+   * - M9
+     - vertical mesh, 1.6 um wide at 10.8 um, the supply pins
+     - none
+
+The top's supply pins are 20 M9 straps of VDD and 21 of VSS. The layout also marks as pins
+the ends of the M6 and M8 straps at the west and east edges, but the drop was analysed with
+the supply held at the M9 pins alone, and the chip should feed those.
+
+The chip allows 3% of static drop on each rail, and the gearbox's levels share it because
+their drops add. A partition may lose 1.0% and the top 2.0%, measured from the top's M9 pins.
+As budgeted, the chip's own grid has no share left, so it must hold the full supply at the
+macro's M9 pins. The top's analysis counts each SRAM at 1.5 mW, 24 mW for the sixteen, which
+is the specification's assumption and not a property of the macro.
+
+.. list-table:: Static IR drop, worst point on each rail
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Level
+     - Budget
+     - VDD
+     - VSS
+     - Source
+   * - partition
+     - 1.0%
+     - 0.10% (0.69 mV)
+     - 0.09% (0.63 mV)
+     - sign-off of the partition, run 021
+   * - top
+     - 2.0%
+     - 1.49% (10.5 mV)
+     - 1.20% (8.4 mV)
+     - sign-off of run 021
+
+The drops are given as the sign-off reports them, at its analysis supply of 0.70 V. The worst
+VDD point of the top is at the SRAM ``u_core.u_store.u_bank6_lo``. Added, the two levels lose
+at most 1.59% of the 3%, which leaves the chip's grid about 1.4% as the design stands.
+
+Clocks
+======
+
+Every clock root has a clock mux at the top beside its pin, which selects ``test_clk`` when
+``test_mode`` is 1. In ``func`` the test clock must be held at 0 and ``test_mode`` and
+``scan_en`` at 0. ``core_clk`` reaches the top's flops, the sixteen SRAMs and the core side
+of every partition through one tree. Each ``rx_clk_N`` has its own tree into partition N, and
+``apb_clk`` clocks the APB bridge alone.
+
+The table gives each tree across the whole macro, with the partitions linked in and
+sign-off's extraction, in ``func``. Insertion is the latest arrival at any sink with the late
+derate. Skew is taken between the midpoints of early and late arrival, so that the derate does
+not count as skew. The SRAM clock pins are sinks of ``core_clk``.
+
+.. list-table:: Top clock trees, own checks on run 021 (build/checks/clock_report.SS.log and .FF.log)
+   :header-rows: 1
+   :widths: 14 10 14 14 14 14 20
+
+   * - Pin
+     - Sinks
+     - Insertion SS (ps)
+     - Insertion FF (ps)
+     - Skew SS (ps)
+     - Skew FF (ps)
+     - Limit, skew and insertion (ps)
+   * - ``core_clk``
+     - 7,005
+     - 412.6
+     - 257.8
+     - 66.3
+     - 54.5
+     - 100, 600
+   * - ``rx_clk_0``
+     - 3,524
+     - 265.7
+     - 153.0
+     - 16.3
+     - 16.2
+     - 80, 350
+   * - ``rx_clk_1``
+     - 3,524
+     - 265.1
+     - 152.7
+     - 16.3
+     - 16.2
+     - 80, 350
+   * - ``rx_clk_2``
+     - 3,524
+     - 267.8
+     - 154.1
+     - 16.3
+     - 16.2
+     - 80, 350
+   * - ``rx_clk_3``
+     - 3,524
+     - 265.5
+     - 152.9
+     - 16.3
+     - 16.2
+     - 80, 350
+   * - ``apb_clk``
+     - 91
+     - 335.0
+     - 184.5
+     - 1.9
+     - 1.8
+     - none
+
+The port budgets below count from the mean clock arrival at the port registers, not from the
+latest sink. The top's sign-off gives these means for its own clocks at all three corners.
+The rx clocks' port registers are inside the partitions, whose figures follow. The top's
+timing views give each functional clock pin's insertion as minimum and maximum clock-tree
+arcs, and those are the figures the chip's tree should be built against.
+
+.. list-table:: Mean clock arrival at the top's port registers, sign-off of run 021
+   :header-rows: 1
+   :widths: 25 15 15 15 30
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Mode
+   * - ``core_clk``
+     - 338.5
+     - 252.0
+     - 203.5
+     - func
+   * - ``apb_clk``
+     - 313.4
+     - 223.7
+     - 172.6
+     - func
+   * - ``test_clk``
+     - 344.6
+     - 256.1
+     - 206.4
+     - shift
+
+Inside a partition the two trees are balanced against each other, and the top balances its
+``core_clk`` tree against the partitions' insertion, which their views state as clock-tree
+arcs. The partition's sign-off gives 16.3 ps of clock skew at its own level.
+
+.. list-table:: Mean clock arrival at the partition's port registers, sign-off of the partition (run 021)
+   :header-rows: 1
+   :widths: 25 15 15 15 30
+
+   * - Pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Mode
+   * - ``rx_clk``
+     - 176.8
+     - 130.0
+     - 104.0
+     - func
+   * - ``core_clk``
+     - 162.2
+     - 115.8
+     - 89.7
+     - func
+
+Boundary budgets
+================
+
+Port budgets count from the mean clock arrival at the port registers, because the chip
+balances each clock across the PCS, the gearbox and the demux. The chip's tree should
+therefore reach the gearbox's port registers, through the insertion given above, at the same
+time as the registers of the PCS or the demux on the other side. In sign-off every input is
+driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+.. list-table:: Top budgets (signoff/gbx_top.toml and the specification, section Budgets)
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Mode
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``pcsN_data``, ``pcsN_valid``
+     - func
+     - 0 to 1.15 of ``rx_clk_N``
+     -
+   * - ``outj_data``, ``outj_valid``, ``outj_frame_start``
+     - func
+     -
+     - 0 to 0.4 of ``core_clk``
+   * - ``apb_p*``
+     - func
+     - 0 to 5.0 of ``apb_clk``
+     - 0 to 5.0 of ``apb_clk``
+   * - every other port
+     - both
+     - 0 to 40% of the period
+     - 0 to 40% of the period
+
+A PCS input leaves 1.41 ns of the rx period for the port strip, the wire and the partition's
+input register, and an output leaves 0.6 ns for the output register, the wire and the port
+buffer. The three resets assert asynchronously and reach only reset synchronizers. They are
+bounded to 0.8 ns from the pin without clock latency and have no hold check. In ``shift``
+every port, the scan ports included, gets 4 ns of the 10 ns test period each way.
+
+A ``core_clk`` path between a partition and the top is timed at both levels. The partition
+gets 0.35 ns and the top 0.5 ns, each counted from the mean clock arrival at its own
+registers. The remaining 0.15 ns is held back for the skew between the
+partition's port registers and the top flops they talk to, the clock derate between the two
+trees and the setup uncertainty.
+
+.. list-table:: Partition budgets (signoff/gbx_port.toml, [[timing.port]])
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Mode
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``pcs_data``, ``pcs_valid``
+     - func
+     - 0 to 1.3 of ``rx_clk``
+     -
+   * - ``eb_ready``, ``stat_req``, ``stat_addr``, ``port_enable``, ``oh_repeat``
+     - func
+     - 0 to 0.65 of ``core_clk``
+     -
+   * - ``eb_data``, ``eb_valid``, ``port_locked``, ``stat_ack``, ``stat_rdata``
+     - func
+     -
+     - 0 to 0.65 of ``core_clk``
+   * - every other port
+     - both
+     - 0 to 40% of the period
+     - 0 to 40% of the period
+
+The partition's 1.3 ns on the PCS inputs is the top's 1.15 ns plus 150 ps for the strip
+buffer and the wire across the port strip in front of the partition.
+
+Test clock at the partition's two clock pins
+--------------------------------------------
+
+In ``shift`` the test clock reaches a partition's ``core_clk`` pin through the core tree and
+its ``rx_clk`` pin through the rx clock mux in the port strip. The partition is closed for a
+gap of up to 40 ps either way between the two arrivals: its shift constraints name the two
+branches ``test_clk`` and ``test_clk_rx`` and add the 40 ps to the uncertainty of every path
+between them. At the top the rx mux takes its test input from the core tree, one buffer
+below the core clock mux, so the gap is the wire to the strip and the mux against the tree
+buffers below that point. A chip that reuses the partition elsewhere must hold the same
+budget. On the final layout the gaps on sign-off's extraction are given under Known limits.
+
+Port registers across the hierarchy
+-----------------------------------
+
+The 0.15 ns held back on the ``core_clk`` boundary allows 50 ps between a partition's port
+registers and the top flops they talk to. The top's tree step checks each partition's core
+pin against the middle of those flops with the insertion that the partition's views give,
+and the project's flat timing check measures the skew on the final layouts.
+
+Resets
+======
+
+The resets are ``rx_rst_n_N``, ``core_rst_n`` and ``apb_rst_n``, active low. Each is asserted
+asynchronously and released through a four-stage reset synchronizer and two plain flops in
+every domain that uses it. A domain's logic is reset on the third edge of its clock after its
+pin falls and runs again from the seventh edge after the pin rises. The holds of the elastic
+buffers act at once, without a clock. In ``test_mode`` the synchronizers pass the reset pins
+straight through.
+
+``core_rst_n`` must stay low for at least 30 ns (three ``apb_clk`` periods). A shorter pulse
+can let the register file see a request again after the reset and repeat a write.
+
+.. list-table:: One reset alone (the specification, section Reset of one domain, and the interface document, sections Resets and Requests that meet)
+   :header-rows: 1
+   :widths: 13 45 42
+
+   * - Reset
+     - What it does
+     - First transfer accepted after it
+   * - ``rx_rst_n_N``
+     - Port N loses lock and clears its counters and extracted overhead, drops PCS words
+       and answers no status request. The core side of its buffer is held empty and
+       ``port_locked`` falls, so the aligner drops alignment and both outputs go idle after
+       the current word. The other ports, the core and APB keep running.
+     - PCS words count again from the seventh ``rx_clk_N`` edge after the rise, but data
+       reach the store only after the port has regained frame and multiframe lock and all
+       four ports have realigned. A status read that starts in the first cycle after the rise
+       is served and returns the reset values.
+   * - ``core_rst_n``
+     - The aligner, store pointers, register file and outputs reset, and the outputs are
+       idle. ``CTRL`` clears every ``port_enable``, so every port drops lock without counting
+       an error, and ``OH_REPEAT`` returns to 1023. Every elastic buffer stops writing and
+       empties. APB transfers end with ``apb_pslverr`` and no effect.
+     - An APB transfer whose setup phase starts in the first or second ``apb_clk`` cycle
+       after the rise either ends with ``apb_pslverr`` and no effect or is served in full.
+       From the third cycle on every transfer is served. Software must write the registers
+       again and enable the ports, and data come out once all four are locked and aligned.
+   * - ``apb_rst_n``
+     - The bridge resets and holds ``apb_pready`` low. An access that had already reached
+       the register file takes effect at most once and its answer is dropped. The core and
+       the ports keep running.
+     - A transfer in the first cycle after the rise is held with ``apb_pready`` low until
+       the bridge runs, from the seventh ``apb_clk`` edge, and has seen the register file's
+       acknowledge low. It is then served. Nothing needs to be rewritten.
+
+Scan
+====
+
+In ``shift`` the tester holds ``test_mode`` and ``scan_en`` at 1 and drives ``test_clk`` at
+100 MHz, which the clock muxes put on every clock root. Every reset pin must be held high
+while the chains shift, because test mode passes the resets straight to the synchronizers'
+clears and a pulse would clear the chains. Only shift is a constrained mode. Capture with
+``test_clk`` and ``scan_en`` low has no constraints and was not signed off.
+
+There are 25 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain
+crosses from one clock tree to another. Every stage is a scan flop whose inverting output
+feeds the next, so a chain of odd length delivers its pattern inverted. The flow stitches the
+flops of one clock along a serpentine through their placement and cuts it into that clock's
+chains in order, so a chain mostly starts where the one before it ended. At the top the flops
+behind one clock gate stay together, which spreads some chains over a wider area.
+
+.. list-table:: Scan chains (build/checks/sim/scan_chains.log, flop positions from the final layouts of runs 012 and 019)
+   :header-rows: 1
+   :widths: 12 16 12 14 46
+
+   * - Chains
+     - Functional clock
+     - Length
+     - Output
+     - Where the flops lie
+   * - 4p
+     - ``rx_clk_p``
+     - 1,172
+     - as shifted in
+     - partition p, its west third
+   * - 4p + 1
+     - ``rx_clk_p``
+     - 1,172
+     - as shifted in
+     - partition p, its middle third
+   * - 4p + 2
+     - ``rx_clk_p``
+     - 1,172
+     - as shifted in
+     - partition p, its east third
+   * - 4p + 3
+     - ``core_clk``
+     - 250
+     - as shifted in
+     - partition p, its east end (core side)
+   * - 16
+     - ``core_clk``
+     - 744
+     - as shifted in
+     - the port strip and channels W and M1, mostly in the south
+   * - 17
+     - ``core_clk``
+     - 744
+     - as shifted in
+     - channel M2
+   * - 18
+     - ``core_clk``
+     - 744
+     - as shifted in
+     - channel M3
+   * - 19
+     - ``core_clk``
+     - 744
+     - as shifted in
+     - channel M3 and channel E
+   * - 20
+     - ``core_clk``
+     - 744
+     - as shifted in
+     - mostly channel E
+   * - 21, 22
+     - ``core_clk``
+     - 744 each
+     - as shifted in
+     - channels W and M1, middle height
+   * - 23
+     - ``core_clk``
+     - 745
+     - inverted
+     - channels W and M1, north
+   * - 24
+     - ``apb_clk``
+     - 87
+     - inverted
+     - along the south edge, east of channel M1
+
+In this table ``p`` is 0 to 3, so chains 0 to 15 are the partitions' and chains 16 to 24 the
+top's own. The chains hold 21,104 scan flops, every scan flop of the design. The own check
+``make -f tools/checks.mk scan-shift`` shifted a pattern through every chain of the final
+netlists of runs 012 and 019 and read it back unchanged after the chain's length, with the
+inversion of chains 23 and 24 (build/checks/sim/scan_shift.log, SCAN SHIFT PASS).
+
+Known limits
+============
+
+DRC of the top covers a sample of its windows. Sign-off runs its deck at the top on a random
+sample of windows, 58 of the die's 286 in run 021, and another seed draws others. The other
+228 windows have not been checked by sign-off. Router violations and shorts were 0 over the
+whole top, and LVS passed.
+
+The SRAMs are black boxes. The kit's ``fakeram7_256x34`` has a LEF and a Liberty view but no
+layout, so its cell in the top's GDS is empty and DRC took it as its LEF pins. The chip must
+merge the SRAM's own layout in its place.
+
+Markers of rules that the kit's stock blocks also break are not judged by sign-off (58,409
+markers in 16 rules at the top in run 021, and 22,375 in 12 rules in the partition).
+
+SRAM timing comes from one typical view, derated by 10% on each side at every corner. The
+slack on the SRAM paths, the SRAM share of the power and the IR drop are estimates until the
+SRAM has views at each corner. The workload power of run 021 puts 78.2 mW in the sixteen
+SRAMs from that view, while the IR drop counts 1.5 mW for each of them, so the drop holds only
+for the specification's assumption.
+
+The abstract blocks the keep-out on every layer, as described in the section Keep-out.
+
+One item stays open in ``signoff/pending``, outside the sign-off command's own checks. In
+``shift`` the rx pins of ``u_port1`` to ``u_port3`` arrive 43 to 49 ps after their core pins
+at SS and up to 40.2 ps at FF on sign-off's extraction (the top's ECO stage, run 021),
+against the partition's budget of 40 ps. The rx mux's test input already hangs on the
+highest tree buffer that it may use, and the wire to the port strip makes up the rest. The
+project's flat timing check, which links the top and the four partitions with their
+extracted wires, meets shift hold at SS with 39.3 ps and at FF with 5.5 ps through the
+partition's own hold margin. The chip team should repeat the flat timing with its own clock
+tree.
+
+The top's die area is 28,086 um2 against the 28,084 um2 of the outline fixed at RTL freeze.
+The top's outline follows its synthesized area, and the netlist built on the partition's
+final views asks for one more column of sites. A layout at the frozen width broke a scan
+link, one slew limit and a shift hold path in its clean rebuild (run 021), so the release
+keeps the wider outline, and the item stays in ``signoff/pending``.

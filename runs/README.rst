@@ -50,6 +50,9 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 019-shift-balance-and-eco           gbx_top   sign-off      +152.7       0         +10.6      n/r             0    4890
 020-test-clock-and-core-pins        gbx_port  sign-off (9)  +140.3       0         +13.2      n/r             0    2253
 020-test-clock-and-core-pins        gbx_top   ECO           +62.7        0         +5.6       n/r             0    n/r
+021-clean-rebuild-and-release       gbx_port  sign-off      +140.3       0         +13.2      n/r             0    2253
+021-clean-rebuild-and-release       gbx_top   sign-off      +65.5        0         +5.6       n/r             0    4957
+021-clean-rebuild-and-release       gbx_top   sign-off      fails (10)   n/a       n/a        n/r             0    n/r
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -76,3 +79,6 @@ second row is after the ECO stage.
 
 (9) The timing, logic, layout and deck groups of sign-off, on the partition with the 40 ps
 test clock budget. The top's row is the ECO stage's own estimate on sign-off's extraction.
+
+(10) The top at the outline frozen at RTL freeze: one slew limit, a shift hold path in flat
+timing at FF and a scan chain trace failed.
