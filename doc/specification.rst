@@ -529,6 +529,10 @@ channels and free area for the top     7,655
 die, 219.4 x 128.0 um                  28,079
 =====================================  ==========
 
+The release layout is one column of sites wider, 219.456 um (28,086 um²), because its netlist,
+synthesized on the partition's final views, asks for that much at 53%. The locked outline
+goal of 28,084 um² is therefore missed by 2 um², and the item is listed as open.
+
 Across the die that gives 4.3 um of strip, 112.8 um of partition, 12 um for W, six columns of
 8.93 um, 8.4 um for each of M1 to M3, and 11.5 um for E. A 3 um strip left the router
 shorts on M6 beside the partitions, where the PCS wires and their buffers meet. Utilization is standard-cell
