@@ -7,61 +7,68 @@ store of sixteen SRAM macros and reads them out in lockstep as two 100G instance
 rebuilt overhead. It is built in ASAP7 at 1.0 GHz as a top level with four copies of one
 hardened port partition.
 
-![Routed top level](doc/images/gbx_top.png)
+![Floorplan of the top level](doc/images/gbx_top_floorplan.png)
 
-The picture shows the routed top of run 019: the four partitions on the west edge behind
-the port strip, six columns of SRAM macros, and the keep-out in the northeast corner, which
-no layer crosses. [doc/images/gbx_port.png](doc/images/gbx_port.png) shows the routed
-partition. Both pictures are made by `make gbx_top-doc-image gbx_port-doc-image`.
+The picture shows the placed top of the release: the four partitions (red) on the west edge
+behind the 4.3 um port strip, the six SRAM columns C0 to C5 (green) with channel W between
+the partitions and C0, channels M1 to M3 between facing columns and channel E at the east
+edge, and the keep-out (purple) in the northeast corner, which no layer crosses. The routed
+layouts are in [doc/images/gbx_top.png](doc/images/gbx_top.png) and
+[doc/images/gbx_port.png](doc/images/gbx_port.png). The pictures are made by `make
+gbx_top-floorplan-image gbx_top-doc-image gbx_port-doc-image`.
 
-**Status: both levels signed off.** `signoff run` gives SIGNOFF PASS for `gbx_port` (layout
-of run 012 rebuilt on the RTL of commit 68ff1bb) and for `gbx_top` (run 019, after its ECO
-stage), in both modes and all three corners. The RTL is frozen at commit 68ff1bb, as the
-specification states. Two items stay open in `signoff/pending`, both outside the sign-off
-command's own checks: the project's flat timing check across the hierarchy misses the port
-register skew target and a shift-mode hold at FF, and the locked limits plan twice the
-requirements' cell counts.
-
-`make signoff` in a clean clone of commit e763523 rebuilt both levels from the RTL to GDS,
-ran the top's ECO stage, gave SIGNOFF PASS at both levels with the same figures, and ended
-with the project's own checks, of which only the flat timing check failed, as listed
-(30 minutes on 8 threads).
+**Release 1.0, not yet signed off.** The release is the current commit, whose flow and
+sources equal those of commit 575aa54. `make signoff` in a clean clone of commit 575aa54
+rebuilt both levels from the RTL to GDS, ran the top's ECO stage and gave SIGNOFF PASS for the
+partition and SIGNOFF FAIL for the top on one item alone: the top's die is 28,086 um2 against
+the 28,084 um2 of the outline fixed at RTL freeze, one 0.054 um column of sites wider. Every
+other sign-off check of both levels passed in every mode and corner, and every one of the
+project's own checks passed (flat timing across the hierarchy in both modes at SS and FF,
+clock trees, Gray pointers, SLVT share, scan shift and the four-state reset check).
+`signoff run --release` gave SIGNOFF PASS for the partition and, for the top, SIGNOFF FAIL on
+the die area goal alone (29 checks passed). The record is [run 021](runs/021-clean-rebuild-and-release.rst). Two items stay open in
+`signoff/pending`, each with its figure and cause: the die area, and the test clock gap
+between a partition's two clock pins in shift, which reaches 49 ps at SS against the
+partition's 40 ps budget while flat timing meets every crossing that it times. The RTL is
+frozen at commit 68ff1bb.
 
 ## Targets and results
 
-"Sign-off" figures come from the whole `signoff run` of each level on the layouts named
-above, as recorded in `runs/signoff.csv`. The project's own checks (`make -f tools/checks.mk
-checks`) were run on the same layouts and sign-off's extraction. Other figures name the run
-record in [runs/](runs/README.rst).
+Figures come from the whole sign-off runs of the clean rebuild at commit 575aa54, recorded in
+`runs/signoff.csv`, and from the project's own checks (`make -f tools/checks.mk checks`) on
+the same layouts and sign-off's extraction. Other figures name their source.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | sign-off |
-| Setup slack, every mode and corner | 0 or more | +0.145 ns | +0.153 ns | sign-off |
-| Hold slack, every mode and corner | 0 or more | +0.002 ns | +0.011 ns | sign-off |
-| Throughput | 3125 blocks per 1000 core cycles | 3125 | 3125 | bench, workload run |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS | FAIL on the die area goal alone (listed) | sign-off |
+| Release run, `signoff run --release` | SIGNOFF PASS | PASS | FAIL on the die area goal alone (listed) | sign-off |
+| Setup slack, every mode and corner | 0 or more | +0.140 ns | +0.065 ns | sign-off |
+| Hold slack, every mode and corner | 0 or more | +0.013 ns | +0.006 ns | sign-off |
+| Throughput | 3125 blocks per 1000 core cycles | | 3125 | bench, workload run |
 | Sustained skew test | 300 ns at ±100 ppm, under 50,000 cycles, no lost block | | 300.4 to 302.1 ns, 47,765 cycles at most, 0 lost | bench, skew runs |
-| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 20 ps, 175 ps | 61 ps, 363 ps | sign-off |
-| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 61 ps, 346 ps (SS) | own check |
-| rx clock trees across the hierarchy | 80 ps skew, 350 ps insertion | | 13 ps, 259 to 267 ps (SS) | own check |
-| Port registers to top flops (R6) | 50 ps | | 54 to 59 ps at SS (open) | own check |
-| Flat timing, func and shift | met | | func met; shift FF hold -24 ps (open) | own check |
-| Gray pointer buses | 0.8 ns, 150 ps spread | | 154 ps, 82 ps (SS) | own check |
+| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 16 ps, 177 ps | 76 ps, 345 ps | sign-off |
+| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 66 ps, 413 ps (SS) | own check |
+| rx clock trees across the hierarchy | 80 ps skew, 350 ps insertion | | 16 ps, 265 to 268 ps (SS) | own check |
+| Port registers to top flops (review R6) | 50 ps | | 26.7 to 41.0 ps (SS), 33.2 to 39.2 ps (FF) | own check |
+| Flat timing, func and shift, SS and FF | met | | met, worst hold +5.5 ps (FF) | own check |
+| Test clock gap between a partition's clock pins (shift) | 40 ps | | up to +49.4 ps (SS) and +40.2 ps (FF) (open) | ECO stage |
+| Gray pointer buses | 0.8 ns, 150 ps spread | | 339 ps, 139.7 ps (SS) | own check, [report](doc/gray_pointers.rst) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.10% | 1.49% | sign-off |
-| Power, workload | | 2.38 mW | 92.2 mW (79 mW in SRAMs) | sign-off |
+| Power, workload | | 2.16 mW | 91.8 mW (78.2 mW in SRAMs, estimate) | sign-off |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | sign-off |
-| SLVT share | 35% of cells at most | 0.2% | 2.7% | own check |
+| SLVT share | 35% of cells at most | 0.2% | 3.0% | own check |
 | Scan shift through 25 chains, four-state reset | pass | | pass, pass | own check |
-| Die | 58% and 53% at the start | 112.8 x 30.0 um | 219.4 x 128.0 um | specification |
-| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 | 22,590 | sign-off |
-| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 99.2% | sign-off |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28, 18 | 29, 17 | sign-off |
+| Die | 3,384 um2 and 28,084 um2 (outline at RTL freeze) | 112.8 x 30.0 um, 3,381 um2 | 219.5 x 128.0 um, 28,086 um2 (open) | sign-off |
+| Utilization at the floorplan | 58% and 53% | 58% | 53.0% | floorplan check |
+| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 | 22,663 | sign-off |
+| Coverage, lines and branches | 90% each | 100%, 99.4% (own bench) | 99.7%, 99.2% | sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28, 20 (own bench) | 29, 18 | sign-off |
 
-The locked sign-off limits give 38,000 and 34,000 planned cells, twice the 19,000 and
-17,000 of the requirements, so the size check passes against a looser figure; the
-synthesized sizes are held against the requirements' figures in the specification. The
-partition's mutants that survive are listed, with the reason no bench sees them, in the
-specification's verification plan.
+The locked `cells` setting is the size check's ceiling (1.5 times it), set at twice the
+requirements' estimates; the synthesized sizes are compared with the requirements' 19,000
+and 17,000 in the specification. Mutant survivors and the arguments for them are in the
+specification's verification plan. Figures on SRAM paths, SRAM power and IR drop rest on
+the SRAM's typical-only view and are estimates.
 
 ## Building and testing
 
@@ -69,7 +76,7 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It runs the testbench at both levels with its coverage and mutants, the partition's flow
+It runs the testbenches of both levels with their coverage and mutants, the partition's flow
 through placement with its floorplan check and its equivalence check, and the early sign-off
 of the constraints at both levels, and ends with a line `N passed, N failed`. Other targets:
 
@@ -77,28 +84,36 @@ of the constraints at both levels, and ends with a line `N passed, N failed`. Ot
 |---|---|
 | `make gbx_port-place`, `make gbx_top-place` | synthesis, floorplan and placement of a level |
 | `make signoff` | every level from a clean checkout to GDS and its views, the top's ECO stage, then the sign-off of each level and the project's own checks |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC) in `build/handoff/`, from the final layouts |
+| `make gray-report-doc` | the Gray pointer report of the routed layouts, written to [doc/gray_pointers.rst](doc/gray_pointers.rst) |
 | `make model` | the two protocol models (needs the Debian package rumur; not run in CI) |
-| `make -f tools/sim.mk sim-all` | the twelve testbench runs in the four-state simulator |
+| `make -f tools/sim.mk sim-all` | the twelve top testbench runs in the four-state simulator |
 | `make -f tools/checks.mk checks` | flat timing, clock trees, Gray pointer buses, SLVT share, scan shift and reset checks |
+
+The sustained test of the deliverables is the bench's three skew runs (`skew_fast`,
+`skew_slow`, `skew_split`), which absorb 300 ns of port skew at ±100 ppm without a lost block
+in under 48,000 core cycles; the specification's verification plan gives their parameters
+and results.
 
 The project needs the installed `signoff` command, which is its sign-off: only a verdict of
 SIGNOFF PASS at every level counts as signed off. It also needs OpenROAD-flow-scripts with
 its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator, KLayout and the house tools for
 synthesis, layout, simulation and equivalence, whose versions and roles are listed in
 [tools/README.rst](tools/README.rst). Build products go to `build/`, which is best made a link
-to a roomy disk.
+to a roomy disk. Integration notes for the chip team are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/`, `model/` | the testbench, the reference model and the protocol models |
+| `tb/`, `model/` | the testbenches of both levels, the reference model and the protocol models |
 | `constraints/` | the SDC of each level and mode |
-| `flow/` | floorplan, power grid, clock tree, repair and ECO scripts and the settings of each level |
+| `flow/` | floorplan, power grid, clock tree, repair, ECO and hand-off scripts and the settings of each level |
 | `tools/` | everything that names the house tools |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and report generators |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification, interface, design review, protocol models, integration notes |
+| `doc/` | specification, interface, design review, protocol models, integration notes, Gray pointer report |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs of the project's own checks |
