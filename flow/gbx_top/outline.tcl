@@ -33,6 +33,16 @@ set free_area [expr {$cell_area / ($::env(UTILIZATION_TARGET) / 100.0)}]
 set width [expr {($free_area + $block_area + $keepout) / $core_height}]
 set width [expr {ceil($width / 0.054) * 0.054}]
 
+# The outline was fixed at RTL freeze. A later netlist that asks for another width is told,
+# and the frozen width is kept.
+if {[info exists ::env(TOP_WIDTH)]} {
+  if {abs($width - $::env(TOP_WIDTH)) > 0.001} {
+    utl::warn FLW 951 [format "the netlist asks for %.3f um at %s%%, the frozen outline is %.3f um" \
+      $width $::env(UTILIZATION_TARGET) $::env(TOP_WIDTH)]
+  }
+  set width $::env(TOP_WIDTH)
+}
+
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "0 $row_height $width [expr {$height - $row_height}]"
 utl::info FLW 950 [format "cell area %.1f um2, blocks %.1f um2, outline %.3f x %.3f um" \
