@@ -129,6 +129,23 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
   set_propagated_clock [all_clocks]
 }
 
+# Output hold in shift against the whole design's registers
+# The shift constraints hold every output to the test clock's mean arrival at the registers.
+# Here the top sees its partitions as views, and the register nearest the mean is one of its
+# own; linked with the partitions, whose registers sit deeper in the tree, it is one of
+# theirs. On the routed layout of the frozen outline that put the outputs' hold requirement
+# 19 ps (data outputs) and 24 ps (APB outputs) later at FF in flat timing than here. Where a
+# level names a margin (ECO_SHIFT_OUTPUT_HOLD, ps), the shift scenes hold the outputs that
+# much longer here, on top of the repair's own margin. Sign-off's constraints stay as they are.
+if {[info exists ::env(ECO_SHIFT_OUTPUT_HOLD)] && [info exists ::env(ECO_SHIFT_SDC)]} {
+  set_mode shift
+  set reference [at_mean_arrival [get_property [lindex [all_clocks] 0] name]]
+  set_output_delay {*}$reference -min [expr {-$::env(ECO_SHIFT_OUTPUT_HOLD)}] [all_outputs]
+  utl::info FLW 994 [format "shift: outputs held %s ps past the test clock at %s" \
+    $::env(ECO_SHIFT_OUTPUT_HOLD) [get_full_name [lindex $reference end]]]
+  set_mode func
+}
+
 set ::env(STAGE_REPORT) eco_before
 source $::env(COMMON_DIR)/report_stage.tcl
 
@@ -153,6 +170,11 @@ foreach inst [$block getInsts] {
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+# The repair legalizes each new buffer at once, and where the rows near its net are full it
+# lands far away: in the rebuild on the frozen outline one BUFx2 beside the port strip drove
+# 117 um of wire and broke the slew limit at SS. Slew and load are repaired once more, on
+# sign-off's extraction and the new wires' estimates.
+repair_design -slew_margin 10 -cap_margin 10
 foreach scene $shift_scenes {
   utl::info FLW 985 [format "after the ECO's repair, %s: setup %.1f ps, hold %.1f ps" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]

@@ -37,6 +37,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 
 # Floorplan
 export TOP_HEIGHT         = 127.98
+# Outline fixed at RTL freeze
+export TOP_WIDTH          = 219.402
 export UTILIZATION_TARGET = 53
 export STRIP_WIDTH        = 4.320
 export PARTITION_PITCH    = 32.40
@@ -81,6 +83,9 @@ export TEST_CLOCK_PORT        = test_clk
 export PARTITION_CORE_ALIGN   = 1
 export CLOCK_LEAF_SPAN        = 40
 export ECO_SHIFT_SDC          = $(REPO_DIR)/constraints/gbx_top.shift.sdc
+# Outputs in shift are held 25 ps past the top's own reference in the ECO, since linked with
+# the partitions the reference falls 19 to 24 ps later at FF (see eco.tcl)
+export ECO_SHIFT_OUTPUT_HOLD  = 25
 export SETUP_SLACK_MARGIN     = 20
 # Some hold kept in hand for what sign-off extraction adds over the flow's estimate
 export HOLD_SLACK_MARGIN      = 10
