@@ -56,7 +56,8 @@ def scan_flops(instances):
 
 def next_stage(instances, sinks, net, end):
     """Everything that a net reaches through buffers, inverters and assigns: flops by SI,
-    partitions by scan_in, or the chain's own scan output."""
+    partitions by scan_in, or the chain's own scan output. Timing repair may take a clock
+    inverter (CKINVDC) as a data inverter, so those count as inverters too."""
     found = []
     pending = [(net, 0)]
     seen = set()
@@ -78,7 +79,7 @@ def next_stage(instances, sinks, net, end):
                 found.append(("partition", name, int(pin[8:-1]), inversions))
             elif master.startswith(("BUF", "HB")) and pin == "A":
                 pending.append((pins.get("Y"), inversions))
-            elif master.startswith("INV") and pin == "A":
+            elif master.startswith(("INV", "CKINVDC")) and pin == "A":
                 pending.append((pins.get("Y"), inversions + 1))
     return found
 
