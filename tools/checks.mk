@@ -127,7 +127,8 @@ xprop: sim-netlists
 # Each check must fail on its case. The timing cases are a small top and partition whose
 # partition registers sit behind a ten-buffer clock branch and whose Gray bit 1 is ten
 # buffers late. The scan and reset cases are planted in copies of the placed netlists: a
-# scan flop whose scan enable is tied low, and an output valid flop that loads its own output.
+# scan flop whose scan enable is tied low, a scan flop whose scan input is tied low (the
+# chain tracer must find the link cut), and an output valid flop that loads its own output.
 CASES = tests/cases/checks
 CASES_DIR = $(CHECKS_DIR)/cases
 case_inputs = CHECK_TOP_NETLIST=$(CASES)/timing_top.v CHECK_PORT_NETLIST=$(CASES)/timing_port_$(1).v \
@@ -156,6 +157,12 @@ checks-cases: $(CHECKS_DIR)/cells/seq_delayed.v
 	! $(MAKE) --no-print-directory -f tools/checks.mk scan-shift CHECK_STAGE=placed SIM_DIR=$(CASES_DIR)/scan \
 	  SIM_PORT=$(CASES_DIR)/port_scan_enable_low.v > $(CASES_DIR)/scan_shift.log 2>&1
 	grep -q '^SCAN SHIFT FAIL' $(CASES_DIR)/scan/scan_shift.log
+	perl -0777 -pe 's/(\\u_eb\.write_gray\[0\]\$$\S*\s+\([^;]*?\.SI\()[^)]+\)/$${1}1'"'"'b0)/' \
+	  $(BUILD)/gbx_port/placed.v > $(CASES_DIR)/port_scan_link_cut.v
+	! cmp -s $(BUILD)/gbx_port/placed.v $(CASES_DIR)/port_scan_link_cut.v
+	! $(PYTHON) scripts/scan_chains.py --top $(BUILD)/gbx_top/placed.v --port $(CASES_DIR)/port_scan_link_cut.v \
+	  --out $(CASES_DIR)/scan_link_cut.svh > $(CASES_DIR)/scan_link_cut.log
+	grep -q '^FAIL .* reaches 0 scan stages' $(CASES_DIR)/scan_link_cut.log
 	perl -0777 -pe 's/(\\u_core\.u_reader\.out0_valid\$$\S*\s+\([^;]*?\.QN\(([^)]+)\)[^;]*?\.D\()[^)]+\)/$${1}$${2})/' \
 	  $(BUILD)/gbx_top/placed.v > $(CASES_DIR)/top_valid_unreset.v
 	! cmp -s $(BUILD)/gbx_top/placed.v $(CASES_DIR)/top_valid_unreset.v
