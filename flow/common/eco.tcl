@@ -18,6 +18,26 @@ if {[info exists ::env(ECO_SHIFT_SDC)]} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Output hold in shift against the whole design's registers
+# The shift constraints hold every output to the test clock's arrival at the register nearest
+# the mean. Here the top sees its partitions as views, and that register is one of its own;
+# linked with the partitions, whose registers sit deeper in the tree, it is one of theirs, and
+# it shares less of the tree with the output registers. On the routed layout of the frozen
+# outline that put the hold requirement of out1_data[127] 32 ps later at FF in flat timing
+# than here (24 ps of arrival and 8 ps of common path), and that of the APB outputs 24 ps
+# later. Where a level names a margin (ECO_SHIFT_OUTPUT_HOLD, ps), the shift scenes hold the
+# outputs that much longer here, on top of the repair's own margin, against the register
+# that the constraints chose (picked again before the extraction is read, as they picked
+# it). Sign-off's constraints stay as they are.
+if {[info exists ::env(ECO_SHIFT_OUTPUT_HOLD)] && [info exists ::env(ECO_SHIFT_SDC)]} {
+  set_mode shift
+  set reference [at_mean_arrival [get_property [lindex [all_clocks] 0] name]]
+  set_output_delay {*}$reference -min [expr {-$::env(ECO_SHIFT_OUTPUT_HOLD)}] [all_outputs]
+  utl::info FLW 994 [format "shift: outputs held %s ps past the test clock at %s" \
+    $::env(ECO_SHIFT_OUTPUT_HOLD) [get_full_name [lindex $reference end]]]
+  set_mode func
+}
+
 # Sign-off's own parasitics, one file a corner
 foreach scene $shift_scenes {
   set file [expr {[string match *slow $scene] ? "SS" : "FF"}]
@@ -129,92 +149,121 @@ if {[info exists ::env(TEST_CLOCK_PORT)]} {
   set_propagated_clock [all_clocks]
 }
 
-# Output hold in shift against the whole design's registers
-# The shift constraints hold every output to the test clock's mean arrival at the registers.
-# Here the top sees its partitions as views, and the register nearest the mean is one of its
-# own; linked with the partitions, whose registers sit deeper in the tree, it is one of
-# theirs. On the routed layout of the frozen outline that put the outputs' hold requirement
-# 19 ps (data outputs) and 24 ps (APB outputs) later at FF in flat timing than here. Where a
-# level names a margin (ECO_SHIFT_OUTPUT_HOLD, ps), the shift scenes hold the outputs that
-# much longer here, on top of the repair's own margin. Sign-off's constraints stay as they are.
-if {[info exists ::env(ECO_SHIFT_OUTPUT_HOLD)] && [info exists ::env(ECO_SHIFT_SDC)]} {
-  set_mode shift
-  set reference [at_mean_arrival [get_property [lindex [all_clocks] 0] name]]
-  set_output_delay {*}$reference -min [expr {-$::env(ECO_SHIFT_OUTPUT_HOLD)}] [all_outputs]
-  utl::info FLW 994 [format "shift: outputs held %s ps past the test clock at %s" \
-    $::env(ECO_SHIFT_OUTPUT_HOLD) [get_full_name [lindex $reference end]]]
-  set_mode func
-}
-
 set ::env(STAGE_REPORT) eco_before
 source $::env(COMMON_DIR)/report_stage.tcl
 
-# Cells before the edit
+# A round of edits: cells are noted before it, every placed cell is locked so that only what
+# the repair adds or resizes may move, and afterwards the wires of every net whose pins were
+# added, resized or moved are taken up and routed again.
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Only cells that the repair adds or resizes may move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc cell_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  return $cells
 }
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 5
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
-# The repair legalizes each new buffer at once, and where the rows near its net are full it
-# lands far away: in the rebuild on the frozen outline one BUFx2 beside the port strip drove
-# 117 um of wire and broke the slew limit at SS. Slew and load are repaired once more, on
-# sign-off's extraction and the new wires' estimates.
-repair_design -slew_margin 10 -cap_margin 10
-foreach scene $shift_scenes {
-  utl::info FLW 985 [format "after the ECO's repair, %s: setup %.1f ps, hold %.1f ps" $scene \
-    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-}
-
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+proc lock_placed {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  return $locked
 }
-detailed_placement
 
-# Wires of every net whose pins were added, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+proc unlock {locked} {
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc unroute_changed {block before} {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $touched
+}
+
+proc report_repair {scenes} {
+  foreach scene $scenes {
+    utl::info FLW 985 [format "after the ECO's repair, %s: setup %.1f ps, hold %.1f ps" $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
 }
+
+# Round 1: timing on sign-off's extraction
+set before [cell_snapshot $block]
+remove_fillers
+global_route -start_incremental
+set locked [lock_placed $block]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 5
+# Only ends under the margin are padded. Left to keep more in hand, the repair put 1,112
+# buffers into the full rows on the frozen outline for 59 such ends, against 87 so.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -max_buffer_percent 5
+# The repair legalizes each new buffer at once, and where the rows near its net are full it
+# puts the buffer wherever a site is free. The top's rows are full beside the port strip and
+# the partitions, and on the frozen outline hold buffers landed in the SRAM channels, 40 to
+# 120 um from the cells that they join. Slew and load are repaired on the new wires'
+# estimates here, and again on the routed wires in round 2.
+repair_design -slew_margin 10 -cap_margin 10
+unlock $locked
+detailed_placement
+report_repair $shift_scenes
+set touched [unroute_changed $block $before]
 foreach net $tap_nets {
   dict set touched [$net getName] $net
 }
 utl::info FLW 980 "[dict size $touched] nets rerouted"
-
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Round 2: slew and load on the routed wires
+# The estimates of round 1 kept the far buffers' wires under the slew limit, while sign-off's
+# extraction put two load pins at 0.33 and 0.40 ns against 0.32 at SS. The routed layout is
+# extracted here with the router's rules, which give about 12% more capacitance than
+# sign-off's, and every driver over the limits less 10% is mended.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set routed_spef $::env(ECO_RESULTS)/eco_routed.spef
+write_spef $routed_spef
+foreach scene $shift_scenes {
+  read_spef -corner $scene $routed_spef
+}
+set before [cell_snapshot $block]
+global_route -start_incremental
+set locked [lock_placed $block]
+repair_design -slew_margin 10 -cap_margin 10
+unlock $locked
+detailed_placement
+report_repair $shift_scenes
+set touched [unroute_changed $block $before]
+utl::info FLW 996 "[dict size $touched] nets rerouted after the slew repair on the routed wires"
+global_route -end_incremental
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route2_drc.rpt -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

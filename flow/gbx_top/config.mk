@@ -83,9 +83,9 @@ export TEST_CLOCK_PORT        = test_clk
 export PARTITION_CORE_ALIGN   = 1
 export CLOCK_LEAF_SPAN        = 40
 export ECO_SHIFT_SDC          = $(REPO_DIR)/constraints/gbx_top.shift.sdc
-# Outputs in shift are held 25 ps past the top's own reference in the ECO, since linked with
-# the partitions the reference falls 19 to 24 ps later at FF (see eco.tcl)
-export ECO_SHIFT_OUTPUT_HOLD  = 25
+# Outputs in shift are held 30 ps past the top's own reference in the ECO, since linked with
+# the partitions the hold requirement falls 24 to 32 ps later at FF (see eco.tcl)
+export ECO_SHIFT_OUTPUT_HOLD  = 30
 export SETUP_SLACK_MARGIN     = 20
 # Some hold kept in hand for what sign-off extraction adds over the flow's estimate
 export HOLD_SLACK_MARGIN      = 10
