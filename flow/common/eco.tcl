@@ -220,9 +220,12 @@ remove_fillers
 global_route -start_incremental
 set locked [lock_placed $block]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 5
-# Only ends under the margin are padded. Left to keep more in hand, the repair put 1,112
-# buffers into the full rows on the frozen outline for 59 such ends, against 87 so.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -max_buffer_percent 5
+# Left to keep more in hand at ends that already meet the margin, the repair put 1,112
+# buffers into the full rows on the frozen outline for 59 ends under it, and 87 when it
+# padded only those. Where the layout tool can be told to pad only the ends under the
+# margin, tools/ gives that option in ECO_HOLD_REPAIR_ARGS.
+set hold_options [expr {[info exists ::env(ECO_HOLD_REPAIR_ARGS)] ? $::env(ECO_HOLD_REPAIR_ARGS) : ""}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_options -max_buffer_percent 5
 # The repair legalizes each new buffer at once, and where the rows near its net are full it
 # puts the buffer wherever a site is free. The top's rows are full beside the port strip and
 # the partitions, and on the frozen outline hold buffers landed in the SRAM channels, 40 to
