@@ -102,6 +102,7 @@ $(1)-eco:
 	mkdir -p $(call ORFS_RESULTS,$(1),eco)
 	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SPEF_DIR=$(abspath $(or $(ECO_SPEF_DIR),$(BUILD)/signoff/$(1)/parasitics)) ECO_RESULTS=$(call ORFS_RESULTS,$(1),eco) \
+	  ECO_HOLD_REPAIR_ARGS=-hold_missed_only \
 	  > $(BUILD)/$(1)/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco.log; exit 1)
 	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(call ORFS_RESULTS,$(1),eco)/6_1_fill.sdc $(call ORFS_RESULTS,$(1),eco)/6_final.sdc
