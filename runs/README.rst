@@ -53,6 +53,9 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 021-clean-rebuild-and-release       gbx_port  sign-off      +140.3       0         +13.2      n/r             0    2253
 021-clean-rebuild-and-release       gbx_top   sign-off      +65.5        0         +5.6       n/r             0    4957
 021-clean-rebuild-and-release       gbx_top   sign-off      fails (10)   n/a       n/a        n/r             0    n/r
+022-frozen-outline-and-sign-off     gbx_top   ECO (11)      +81.8        0         +10.3      n/r             0    n/r
+022-frozen-outline-and-sign-off     gbx_port  sign-off      +140.3       0         +13.2      n/r             0    2253
+022-frozen-outline-and-sign-off     gbx_top   sign-off      +91.0        0         +9.9       n/r             0    4839
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -82,3 +85,7 @@ test clock budget. The top's row is the ECO stage's own estimate on sign-off's e
 
 (10) The top at the outline frozen at RTL freeze: one slew limit, a shift hold path in flat
 timing at FF and a scan chain trace failed.
+
+(11) The ECO stage's own figures on the frozen-outline layout of run 021, with sign-off's
+extraction of the routed layout before the ECO and the router's extraction after it, for the
+last of the ECO variants that run 022 compares.

@@ -15,16 +15,16 @@ gbx_port,timed_endpoints,15513
 gbx_port,wire_length_um,66927.6
 gbx_top,bench_blocks_per_kcycle,3125
 gbx_top,bench_cycles,162398
-gbx_top,cell_area_um2,4957.29
-gbx_top,core_area_um2,27967.5
-gbx_top,die_area_um2,28086
+gbx_top,cell_area_um2,4838.81
+gbx_top,core_area_um2,27960.6
+gbx_top,die_area_um2,28079.1
 gbx_top,excepted_endpoints,204
 gbx_top,exceptions,12
-gbx_top,hold_slack_ns,0.005589
+gbx_top,hold_slack_ns,0.009932
 gbx_top,max_delays_ns,0.8
 gbx_top,period_ns,1
-gbx_top,power_mw,91.8136
-gbx_top,setup_slack_ns,0.06548
+gbx_top,power_mw,91.1499
+gbx_top,setup_slack_ns,0.091032
 gbx_top,synth_cells,22663
 gbx_top,timed_endpoints,27561
-gbx_top,wire_length_um,493439
+gbx_top,wire_length_um,418418
