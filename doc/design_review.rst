@@ -38,9 +38,10 @@ from a second review of the corrected plan. Runs are named as planned for the te
    top). Both passed, and the flat path failed by about 95 ps once 60 ps of skew and clock
    derate were counted.", "serious", "0.35 ns to the partition, 0.5 ns to the top, 0.15 ns held
    back, port registers within 50 ps of the top flops.", "Flat timing script on the routed
-   levels. On the layouts of run 020 the boundary paths meet setup and hold in both modes at
-   SS and FF, and the port registers stand 26.7 to 41.0 ps from the top flops at SS and 33.2
-   to 39.2 ps at FF, inside the 50 ps."
+   levels. On the release layouts of run 022 the boundary paths meet setup and hold in both
+   modes at SS and FF, and the port registers stand 24.9 to 31.2 ps from the top flops at SS
+   and 15.9 to 16.9 ps at FF, inside the 50 ps (26.7 to 41.0 ps and 33.2 to 39.2 ps in run
+   020)."
    "R7", "The buffer hold was released from the reset pin. With rx_clk stopped the write pointer
    jumped to its reset code on the first edge while the core sampled it, and stale words with
    stale multiframe flags entered the store.", "serious", "Each side is held by its own reset

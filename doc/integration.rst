@@ -3,7 +3,7 @@ Verbena-GBX integration notes
 =============================
 
 Verbena-GBX is the receive FlexE gearbox of the chip. It is delivered as one hard macro,
-``gbx_top``, of 219.456 x 127.980 um in ASAP7 at 1.0 GHz. The macro holds four copies of the
+``gbx_top``, of 219.402 x 127.980 um in ASAP7 at 1.0 GHz. The macro holds four copies of the
 hardened port partition ``gbx_port`` (112.806 x 29.970 um) on its west edge, sixteen
 ``fakeram7_256x34`` SRAM macros in six columns, and the top's own logic in the channels
 between them. The chip places eight of these macros. The four PCS streams come in on the west
@@ -13,13 +13,12 @@ are on the south edge. A 30 x 30 um keep-out at the northeast corner is left for
 .. image:: images/gbx_top_floorplan.png
    :width: 600
 
-The picture shows the placed top of release 1.0 (run 021): the partitions on the west edge
+The picture shows the placed top of release 1.0 (run 022): the partitions on the west edge
 behind the port strip, the six SRAM columns and the keep-out. In a clean rebuild of the
-release the partition passes every sign-off check and the release bars. The top passes
-every sign-off check in both modes and at SS, TT and FF but one: its die is 219.456 x
-127.980 um (28,086 um2), one column of sites wider than the outline fixed at RTL freeze
-(28,084 um2). The macro is therefore not yet signed off, and the open items are listed under
-Known limits. Runs are numbered as in the runs table (runs/README.rst), and every
+release (run 022, commit af06655) both levels pass every sign-off check in both modes and at
+SS, TT and FF, with the die area of the outline fixed at RTL freeze (219.402 x 127.980 um,
+28,079 um2), and the release bars, and every one of the project's own checks passes. What
+the sign-off does not cover is listed under Known limits. Runs are numbered as in the runs table (runs/README.rst), and every
 figure below names its run and report. The ports, registers and protocols are given in the
 Verbena-GBX interface document, and the design in the Verbena-GBX specification.
 
@@ -75,7 +74,7 @@ constraints derate the SRAMs by 10% on each side (0.90 early, 1.10 late) instead
 the cells, at every corner.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same
-wire parasitics. Sign-off of run 021 likewise found 91.1 pF of wire capacitance in the top at
+wire parasitics. Sign-off of run 022 likewise found 74.7 pF of wire capacitance in the top at
 each corner, and the partition's sign-off 10.5 pF. The top's SPEF ends at the partitions'
 pins. The nets inside the partitions are in the partition's SPEF, which must be read under
 each of ``u_port0`` to ``u_port3``, as the project's flat timing check does.
@@ -88,19 +87,18 @@ reference set another way.
 These figures rest on the SRAM's typical view and are estimates:
 
 * the top's setup and hold slack at SS and FF on paths into and out of the SRAMs (the write
-  and read stages), including the sign-off figures of run 021
-* the SRAM share of the workload power at TT, 78.2 mW of the top's 91.8 mW (sign-off of
-  run 021)
-* the top's static IR drop, for which each SRAM is counted at 1.5 mW (sign-off of run 021,
+  and read stages), including the sign-off figures of run 022
+* the SRAM share of the workload power at TT, 78.2 mW of the top's 91.1 mW (sign-off of
+  run 022)
+* the top's static IR drop, for which each SRAM is counted at 1.5 mW (sign-off of run 022,
   ``signoff/gbx_top.toml``)
 
 Pins
 ====
 
 All positions are pin centres from the southwest corner of the level, read from
-``build/gbx_top/final.def`` and ``build/gbx_port/final.def`` (pins as placed since runs 019
-and 012, unchanged in run 021). Within a
-bus the bits rise with the position, bit 0 first. The top has 946 signal pins and no pin on
+``build/gbx_top/final.def`` and ``build/gbx_port/final.def`` of run 022. The top's pins stand
+as in run 019, the partition's as since run 012. Within a bus the bits rise with the position, bit 0 first. The top has 946 signal pins and no pin on
 its north edge.
 
 .. list-table:: Top, west edge, M4, 540 pins
@@ -220,7 +218,7 @@ straps. It stands in the top unrotated, its west edge 4.32 um from the top's wes
 Keep-out
 ========
 
-The 30 x 30 um square at the northeast corner (x from 189.456 um, y from 97.980 um) holds no
+The 30 x 30 um square at the northeast corner (x from 189.402 um, y from 97.980 um) holds no
 cell, wire, via or power strap on any layer. It is kept for the die's process and temperature
 monitor. In the top's GDS of run 019 the only shapes in it are the die boundary (layer 235/0)
 and one rectangle on layer 31/0 that covers exactly the keep-out. The rows and the power
@@ -285,16 +283,16 @@ is the specification's assumption and not a property of the macro.
      - 1.0%
      - 0.10% (0.69 mV)
      - 0.09% (0.63 mV)
-     - sign-off of the partition, run 021
+     - sign-off of the partition, run 022
    * - top
      - 2.0%
-     - 1.49% (10.5 mV)
-     - 1.20% (8.4 mV)
-     - sign-off of run 021
+     - 1.50% (10.5 mV)
+     - 1.41% (9.9 mV)
+     - sign-off of run 022
 
 The drops are given as the sign-off reports them, at its analysis supply of 0.70 V. The worst
 VDD point of the top is at the SRAM ``u_core.u_store.u_bank6_lo``. Added, the two levels lose
-at most 1.59% of the 3%, which leaves the chip's grid about 1.4% as the design stands.
+at most 1.60% of the 3%, which leaves the chip's grid about 1.4% as the design stands.
 
 Clocks
 ======
@@ -310,7 +308,7 @@ sign-off's extraction, in ``func``. Insertion is the latest arrival at any sink 
 derate. Skew is taken between the midpoints of early and late arrival, so that the derate does
 not count as skew. The SRAM clock pins are sinks of ``core_clk``.
 
-.. list-table:: Top clock trees, own checks on run 021 (build/checks/clock_report.SS.log and .FF.log)
+.. list-table:: Top clock trees, own checks on run 022 (build/checks/clock_report.SS.log and .FF.log)
    :header-rows: 1
    :widths: 14 10 14 14 14 14 20
 
@@ -323,45 +321,45 @@ not count as skew. The SRAM clock pins are sinks of ``core_clk``.
      - Limit, skew and insertion (ps)
    * - ``core_clk``
      - 7,005
-     - 412.6
-     - 257.8
-     - 66.3
-     - 54.5
+     - 383.5
+     - 225.7
+     - 48.5
+     - 31.4
      - 100, 600
    * - ``rx_clk_0``
      - 3,524
-     - 265.7
-     - 153.0
+     - 273.2
+     - 156.7
      - 16.3
      - 16.2
      - 80, 350
    * - ``rx_clk_1``
      - 3,524
-     - 265.1
-     - 152.7
+     - 268.8
+     - 154.6
      - 16.3
      - 16.2
      - 80, 350
    * - ``rx_clk_2``
      - 3,524
-     - 267.8
-     - 154.1
+     - 266.1
+     - 153.3
      - 16.3
      - 16.2
      - 80, 350
    * - ``rx_clk_3``
      - 3,524
-     - 265.5
-     - 152.9
+     - 274.1
+     - 157.1
      - 16.3
      - 16.2
      - 80, 350
    * - ``apb_clk``
      - 91
-     - 335.0
-     - 184.5
-     - 1.9
-     - 1.8
+     - 346.0
+     - 192.1
+     - 3.8
+     - 3.1
      - none
 
 The port budgets below count from the mean clock arrival at the port registers, not from the
@@ -370,7 +368,7 @@ The rx clocks' port registers are inside the partitions, whose figures follow. T
 timing views give each functional clock pin's insertion as minimum and maximum clock-tree
 arcs, and those are the figures the chip's tree should be built against.
 
-.. list-table:: Mean clock arrival at the top's port registers, sign-off of run 021
+.. list-table:: Mean clock arrival at the top's port registers, sign-off of run 022
    :header-rows: 1
    :widths: 25 15 15 15 30
 
@@ -380,26 +378,26 @@ arcs, and those are the figures the chip's tree should be built against.
      - FF (ps)
      - Mode
    * - ``core_clk``
-     - 338.5
-     - 252.0
-     - 203.5
+     - 326.8
+     - 239.8
+     - 191.2
      - func
    * - ``apb_clk``
-     - 313.4
-     - 223.7
-     - 172.6
+     - 323.1
+     - 231.1
+     - 178.9
      - func
    * - ``test_clk``
-     - 344.6
-     - 256.1
-     - 206.4
+     - 326.1
+     - 238.5
+     - 189.6
      - shift
 
 Inside a partition the two trees are balanced against each other, and the top balances its
 ``core_clk`` tree against the partitions' insertion, which their views state as clock-tree
 arcs. The partition's sign-off gives 16.3 ps of clock skew at its own level.
 
-.. list-table:: Mean clock arrival at the partition's port registers, sign-off of the partition (run 021)
+.. list-table:: Mean clock arrival at the partition's port registers, sign-off of the partition (run 022)
    :header-rows: 1
    :widths: 25 15 15 15 30
 
@@ -648,14 +646,15 @@ behind one clock gate stay together, which spreads some chains over a wider area
 In this table ``p`` is 0 to 3, so chains 0 to 15 are the partitions' and chains 16 to 24 the
 top's own. The chains hold 21,104 scan flops, every scan flop of the design. The own check
 ``make -f tools/checks.mk scan-shift`` shifted a pattern through every chain of the final
-netlists of runs 012 and 019 and read it back unchanged after the chain's length, with the
-inversion of chains 23 and 24 (build/checks/sim/scan_shift.log, SCAN SHIFT PASS).
+netlists of run 022 and read it back unchanged after the chain's length, with the inversion
+of chains 23 and 24 (build/checks/sim/scan_shift.log, SCAN SHIFT PASS). The chain lengths
+and inversions are those of the table in run 022 as well.
 
 Known limits
 ============
 
 DRC of the top covers a sample of its windows. Sign-off runs its deck at the top on a random
-sample of windows, 58 of the die's 286 in run 021, and another seed draws others. The other
+sample of windows, 58 of the die's 286 in run 022, and another seed draws others. The other
 228 windows have not been checked by sign-off. Router violations and shorts were 0 over the
 whole top, and LVS passed.
 
@@ -663,29 +662,27 @@ The SRAMs are black boxes. The kit's ``fakeram7_256x34`` has a LEF and a Liberty
 layout, so its cell in the top's GDS is empty and DRC took it as its LEF pins. The chip must
 merge the SRAM's own layout in its place.
 
-Markers of rules that the kit's stock blocks also break are not judged by sign-off (58,409
-markers in 16 rules at the top in run 021, and 22,375 in 12 rules in the partition).
+Markers of rules that the kit's stock blocks also break are not judged by sign-off (52,423
+markers in 16 rules at the top in run 022, and 22,375 in 12 rules in the partition).
 
 SRAM timing comes from one typical view, derated by 10% on each side at every corner. The
 slack on the SRAM paths, the SRAM share of the power and the IR drop are estimates until the
-SRAM has views at each corner. The workload power of run 021 puts 78.2 mW in the sixteen
+SRAM has views at each corner. The workload power of run 022 puts 78.2 mW in the sixteen
 SRAMs from that view, while the IR drop counts 1.5 mW for each of them, so the drop holds only
 for the specification's assumption.
 
 The abstract blocks the keep-out on every layer, as described in the section Keep-out.
 
-One item stays open in ``signoff/pending``, outside the sign-off command's own checks. In
-``shift`` the rx pins of ``u_port1`` to ``u_port3`` arrive 43 to 49 ps after their core pins
-at SS and up to 40.2 ps at FF on sign-off's extraction (the top's ECO stage, run 021),
-against the partition's budget of 40 ps. The rx mux's test input already hangs on the
-highest tree buffer that it may use, and the wire to the port strip makes up the rest. The
-project's flat timing check, which links the top and the four partitions with their
-extracted wires, meets shift hold at SS with 39.3 ps and at FF with 5.5 ps through the
-partition's own hold margin. The chip team should repeat the flat timing with its own clock
-tree.
+In ``shift`` the rx pin of each partition arrives 20.0 to 36.7 ps after its core pin at SS
+and 19.3 to 29.8 ps after it at FF on sign-off's extraction (the top's ECO stage, run 022),
+inside the partition's budget of 40 ps. The gap rests on the wire from the core tree to the
+rx mux in the port strip; a chip that moves the partition or rebuilds its clock feed must
+measure it again. The project's flat timing check, which links the top and the four
+partitions with their extracted wires, meets shift hold at SS with 39.3 ps and at FF with
+8.2 ps. The chip team should repeat the flat timing with its own clock tree.
 
-The top's die area is 28,086 um2 against the 28,084 um2 of the outline fixed at RTL freeze.
-The top's outline follows its synthesized area, and the netlist built on the partition's
-final views asks for one more column of sites. A layout at the frozen width broke a scan
-link, one slew limit and a shift hold path in its clean rebuild (run 021), so the release
-keeps the wider outline, and the item stays in ``signoff/pending``.
+In ``shift`` the top's outputs are held to the test clock's arrival at the register nearest
+the mean. Timed alone, the top takes one of its own registers; linked with the partitions,
+one of theirs, which arrives about 24 ps later at FF. The ECO stage holds the outputs 30 ps
+longer than the constraints ask for that reason, and flat timing meets them with 8.2 ps at
+FF. A chip that times the macro with its views sees the top's reference.

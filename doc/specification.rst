@@ -529,9 +529,10 @@ channels and free area for the top     7,655
 die, 219.4 x 128.0 um                  28,079
 =====================================  ==========
 
-The release layout is one column of sites wider, 219.456 um (28,086 um²), because its netlist,
-synthesized on the partition's final views, asks for that much at 53%. The locked outline
-goal of 28,084 um² is therefore missed by 2 um², and the item is listed as open.
+The release keeps this outline, 219.402 x 127.98 um (28,079 um², against the goal of
+28,084 um²). The netlist synthesized on the partition's final views asks for one more column
+of sites at 53% (219.456 um); the top's outline script notes that and keeps the frozen width,
+and the layout signs off on it (run 022).
 
 Across the die that gives 4.3 um of strip, 112.8 um of partition, 12 um for W, six columns of
 8.93 um, 8.4 um for each of M1 to M3, and 11.5 um for E. A 3 um strip left the router
@@ -677,7 +678,8 @@ built with taps up to one buffer below the mux, the highest that a tap may go. P
 estimates were up to 40 ps off these, so the flow picks the tap on estimates, the ECO stage
 measures every gap again on the extracted wires, moves a tap by one buffer where that brings
 a gap over 30 ps back towards zero, and warns of a gap over 40 ps, and the flat timing check
-judges the crossings themselves in shift at SS and FF.
+judges the crossings themselves in shift at SS and FF. On the release layout (run 022) the
+gaps are +20.0 to +36.7 ps at SS and +19.3 to +29.8 ps at FF, inside the budget.
 
 IR drop
 -------
@@ -846,7 +848,8 @@ The skew at the alignment must also measure 300 to 305 ns, and the output rate m
 least 0.75 words per cycle in every step of at most 4,000 cycles.
 
 The results below are those of the sign-off bench runs in the clean rebuild of commit
-575aa54 (run 021), the same as at commit 43218e9.
+d96fe07 (run 022), the same as in the rebuild of commit 575aa54 (run 021) and at commit
+43218e9.
 
 .. list-table:: Results of the skew runs
    :header-rows: 1
