@@ -17,48 +17,47 @@ layouts are in [doc/images/gbx_top.png](doc/images/gbx_top.png) and
 [doc/images/gbx_port.png](doc/images/gbx_port.png). The pictures are made by `make
 gbx_top-floorplan-image gbx_top-doc-image gbx_port-doc-image`.
 
-**Release 1.0, not yet signed off.** The release is the current commit, whose flow and
-sources equal those of commit 575aa54. `make signoff` in a clean clone of commit 575aa54
-rebuilt both levels from the RTL to GDS, ran the top's ECO stage and gave SIGNOFF PASS for the
-partition and SIGNOFF FAIL for the top on one item alone: the top's die is 28,086 um2 against
-the 28,084 um2 of the outline fixed at RTL freeze, one 0.054 um column of sites wider. Every
-other sign-off check of both levels passed in every mode and corner, and every one of the
-project's own checks passed (flat timing across the hierarchy in both modes at SS and FF,
-clock trees, Gray pointers, SLVT share, scan shift and the four-state reset check).
-`signoff run --release` gave SIGNOFF PASS for the partition and, for the top, SIGNOFF FAIL on
-the die area goal alone (29 checks passed). The record is [run 021](runs/021-clean-rebuild-and-release.rst). Two items stay open in
-`signoff/pending`, each with its figure and cause: the die area, and the test clock gap
-between a partition's two clock pins in shift, which reaches 49 ps at SS against the
-partition's 40 ps budget while flat timing meets every crossing that it times. The RTL is
-frozen at commit 68ff1bb.
+**Release 1.0, signed off.** The release is commit af06655 for its flow and sources; later
+commits change only documents and records. `make signoff` in a clean clone of commit af06655
+rebuilt both levels from the RTL to GDS, ran the top's ECO stage and gave SIGNOFF PASS for
+the partition and for the top, in both modes and at SS, TT and FF, with the die area goals
+of the outline fixed at RTL freeze. Every one of the project's own checks passed in the same
+run (flat timing across the hierarchy in both modes at SS and FF, clock trees, Gray
+pointers, SLVT share, scan shift and the four-state reset check). `signoff run --release`
+gave SIGNOFF PASS for both levels on the same layouts, built in a clean clone of commit
+d96fe07, which differs from af06655 only in where the ECO stage's hold option is set. The
+record is [run 022](runs/022-frozen-outline-and-sign-off.rst). `signoff/pending` is empty.
+The RTL is frozen at commit 68ff1bb. What the sign-off does not cover (the sample of DRC
+windows at the top, the SRAMs' typical-only view) is listed in the integration notes under
+Known limits.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the clean rebuild at commit 575aa54, recorded in
-`runs/signoff.csv`, and from the project's own checks (`make -f tools/checks.mk checks`) on
-the same layouts and sign-off's extraction. Other figures name their source.
+Figures come from the whole sign-off runs of the clean rebuild at commit af06655, recorded in
+`runs/signoff.csv`, and from the project's own checks (`make -f tools/checks.mk checks`) in
+the same run, on the same layouts and sign-off's extraction. Other figures name their source.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS | FAIL on the die area goal alone (listed) | sign-off |
-| Release run, `signoff run --release` | SIGNOFF PASS | PASS | FAIL on the die area goal alone (listed) | sign-off |
-| Setup slack, every mode and corner | 0 or more | +0.140 ns | +0.065 ns | sign-off |
-| Hold slack, every mode and corner | 0 or more | +0.013 ns | +0.006 ns | sign-off |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS | PASS | sign-off |
+| Release run, `signoff run --release` | SIGNOFF PASS | PASS | PASS | sign-off |
+| Setup slack, every mode and corner | 0 or more | +0.140 ns | +0.091 ns | sign-off |
+| Hold slack, every mode and corner | 0 or more | +0.013 ns | +0.010 ns | sign-off |
 | Throughput | 3125 blocks per 1000 core cycles | | 3125 | bench, workload run |
 | Sustained skew test | 300 ns at ±100 ppm, under 50,000 cycles, no lost block | | 300.4 to 302.1 ns, 47,765 cycles at most, 0 lost | bench, skew runs |
-| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 16 ps, 177 ps | 76 ps, 345 ps | sign-off |
-| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 66 ps, 413 ps (SS) | own check |
-| rx clock trees across the hierarchy | 80 ps skew, 350 ps insertion | | 16 ps, 265 to 268 ps (SS) | own check |
-| Port registers to top flops (review R6) | 50 ps | | 26.7 to 41.0 ps (SS), 33.2 to 39.2 ps (FF) | own check |
-| Flat timing, func and shift, SS and FF | met | | met, worst hold +5.5 ps (FF) | own check |
-| Test clock gap between a partition's clock pins (shift) | 40 ps | | up to +49.4 ps (SS) and +40.2 ps (FF) (open) | ECO stage |
-| Gray pointer buses | 0.8 ns, 150 ps spread | | 339 ps, 139.7 ps (SS) | own check, [report](doc/gray_pointers.rst) |
-| Static IR drop | 1.0% partition, 2.0% top | 0.10% | 1.49% | sign-off |
-| Power, workload | | 2.16 mW | 91.8 mW (78.2 mW in SRAMs, estimate) | sign-off |
+| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 16 ps, 177 ps | 49 ps, 327 ps | sign-off |
+| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 48.5 ps, 383.5 ps (SS) | own check |
+| rx clock trees across the hierarchy | 80 ps skew, 350 ps insertion | | 16.3 ps, 266 to 274 ps (SS) | own check |
+| Port registers to top flops (review R6) | 50 ps | | 24.9 to 31.2 ps (SS), 15.9 to 16.9 ps (FF) | own check |
+| Flat timing, func and shift, SS and FF | met | | met, worst hold +8.2 ps (shift, FF) | own check |
+| Test clock gap between a partition's clock pins (shift) | 40 ps | | up to +36.7 ps (SS) and +29.8 ps (FF) | ECO stage |
+| Gray pointer buses | 0.8 ns, 150 ps spread | | 339 ps, 138.9 ps (SS) | own check, [report](doc/gray_pointers.rst) |
+| Static IR drop | 1.0% partition, 2.0% top | 0.10% | 1.50% | sign-off |
+| Power, workload | | 2.16 mW | 91.1 mW (78.2 mW in SRAMs, estimate) | sign-off |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | sign-off |
-| SLVT share | 35% of cells at most | 0.2% | 3.0% | own check |
+| SLVT share | 35% of cells at most | 0.2% | 2.0% | own check |
 | Scan shift through 25 chains, four-state reset | pass | | pass, pass | own check |
-| Die | 3,384 um2 and 28,084 um2 (outline at RTL freeze) | 112.8 x 30.0 um, 3,381 um2 | 219.5 x 128.0 um, 28,086 um2 (open) | sign-off |
+| Die | 3,384 um2 and 28,084 um2 (outline at RTL freeze) | 112.8 x 30.0 um, 3,381 um2 | 219.4 x 128.0 um, 28,079 um2 | sign-off |
 | Utilization at the floorplan | 58% and 53% | 58% | 53.0% | floorplan check |
 | Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 | 22,663 | sign-off |
 | Coverage, lines and branches | 90% each | 100%, 99.4% (own bench) | 99.7%, 99.2% | sign-off |
