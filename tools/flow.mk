@@ -16,15 +16,16 @@ SS_LIBERTY = $(foreach vt,R L SL, \
 SRAM_LIBERTY = $(ASAP7_LIB_DIR)/fakeram7_256x34.lib
 
 # Synthesis of one level
-# $(1) level, $(2) liberty of its black boxes, $(3) black boxes
+# $(1) level, $(2) liberty of its black boxes, $(3) black boxes; optional: $(4) the folder under
+# build (default: the level's), $(5) the RTL files (default: the released ones)
 define synth_rules
-$(BUILD)/$(1)/synth.v: $(RTL_FILES) $(SDC_$(1)) $(2) tools/synth.tcl
-	mkdir -p $(BUILD)/$(1)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(BUILD))/$(1) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
+$(BUILD)/$(or $(4),$(1))/synth.v: $(or $(5),$(RTL_FILES)) $(SDC_$(1)) $(2) tools/synth.tcl
+	mkdir -p $(BUILD)/$(or $(4),$(1))
+	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(BUILD))/$(or $(4),$(1)) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
 	SYNTH_LIBERTY="$(SS_LIBERTY) $(SRAM_LIBERTY) $(2)" SYNTH_BLACKBOX="$(3)" \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
-	$(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
-	grep -h "FLOW-040\|PROOF-001" $(BUILD)/$(1)/synth.log
+	SYNTH_RTL="$(or $(5),$(RTL_FILES))" SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(or $(4),$(1))/synth.log 2>&1 || (tail -20 $(BUILD)/$(or $(4),$(1))/synth.log; exit 1)
+	grep -h "FLOW-040\|PROOF-001" $(BUILD)/$(or $(4),$(1))/synth.log
 endef
 
 # Place and route of one level through the stock flow, from our netlist
