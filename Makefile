@@ -36,6 +36,9 @@ floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
 route: gbx_port-views gbx_top-views
 
+# Release 1.1, a functional ECO on the released top
+include mk/eco.mk
+
 # Floorplan and scan targets on the placed design
 define check_rules
 .PHONY: $(1)-check $(1)-image $(1)-final-image $(1)-doc-image $(1)-floorplan-image
