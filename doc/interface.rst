@@ -169,7 +169,8 @@ APB registers
 =============
 
 Addresses are byte addresses of 32-bit registers. Unused bits read as 0 and ignore writes,
-and a write to a read-only register completes without error and has no effect.
+and a write to a read-only register completes without error and has no effect. In an RW1C
+register a write of 1 clears the bit and a write of 0 leaves it as it is.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +211,11 @@ and a write to a read-only register completes without error and has no effect.
      - RO
      - 0x0
      - [15:0] alignment drops, saturating
+   * - 0x018
+     - ALARM
+     - RW1C
+     - 0x0
+     - [3:0] lock lost on port ``p``, [4] alignment lost, [5] parity error
    * - 0x020 to 0x03C
      - PHY_MAP0 to 7
      - RW
@@ -251,9 +257,25 @@ cycles of the first, and falls when alignment is dropped. ``ALIGN_LOSS`` counts 
 of ``aligned`` other than by core reset. An attempt that times out before alignment is not
 counted.
 
+``ALARM`` keeps the events that a poll of ``STATUS`` and the counters can miss: a short loss
+between two polls, or one more error on a saturated counter. Its bits are set on
+``core_clk`` as follows, and stay set until software writes 1 to them:
+
+* bit ``p`` (0 to 3) at every fall of ``port_locked`` of port ``p`` while its
+  ``port_enable`` is 1, so a loss of lock and an rx reset of an enabled port set it, and a
+  port that software disables does not
+* bit 4 at every fall of ``aligned`` that ``ALIGN_LOSS`` counts, also once the counter has
+  saturated
+* bit 5 at every parity error that a ``PARITY_ERRk`` counts, in any bank, also once that
+  counter has saturated
+
+For example, software that finds ``ALARM`` at 0x11 reads ``STATUS`` and ``ALIGN_LOSS`` to
+see whether port 0 and the alignment are back, then writes 0x11 to clear both bits. ``ALARM``
+is new in release 1.1. In release 1.0 its address ends with ``apb_pslverr``.
+
 A transfer ends with ``apb_pslverr`` and no effect in these cases:
 
-* the address is not in the table (0x018, 0x01C, 0x100 to 0x3FC, 0x800 and above)
+* the address is not in the table (0x01C, 0x100 to 0x3FC, 0x800 and above)
 * ``apb_paddr[1:0]`` is not 0
 * it reads ``PORTp_STAT`` and the partition has not answered within the 256-cycle limit
 * the core is in reset as seen on ``apb_clk``
@@ -300,13 +322,14 @@ specification, in its section Clocks and resets.
      - Ports and state
    * - ``core_rst_n``
      - ``outj_valid``, ``outj_frame_start`` and ``outj_data`` are 0. The registers take the
-       reset values of the table above, so every port is disabled. In each partition
+       reset values of the table above, so every port is disabled and ``ALARM`` is 0. In each partition
        ``eb_valid``, ``port_locked`` and ``stat_ack`` are 0, and the write side of the buffer
        is held. The bridge ends transfers with ``apb_pslverr``.
    * - ``rx_rst_n_N``
      - Port N's lock, counters and extracted fields are 0 and its acknowledge is low. The
        core side of its buffer is held, so its ``eb_valid`` and ``port_locked`` are 0, and
-       both outputs go idle after the current word.
+       both outputs go idle after the current word. ``ALARM`` keeps its bits, and the fall
+       of ``port_locked`` sets bit N if the port is enabled.
    * - ``apb_rst_n``
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and the bridge's request is
        low. The register file and the core keep running.
@@ -364,6 +387,9 @@ Requests that meet
      - Never. Read and write banks differ in parity in every pin cycle, and no bank is
        offered to two ports.
      - every run
+   * - ``ALARM`` event in the core cycle of a write that clears its bit
+     - The bit stays set. The write clears only bits without an event in that cycle.
+     - ``errors``, and the register file's own bench
    * - Back-to-back writes to one register
      - They take effect in order, and a later read returns the last value.
      - ``traffic``

@@ -407,6 +407,33 @@ slot ``k`` of port ``2j``'s calendar A in bits 15 to 0 and slot ``k`` of port ``
 bits 31 to 16. For example, if port 2 carries client 7 in slot 3 and port 3 carries client 9
 in slot 3, ``CAL1_A3`` is ``0x0009_0007``.
 
+Register file
+=============
+
+The register file (``u_regs``) runs on ``core_clk`` and serves one access at a time from the
+APB bridge, as the Verbena-GBX interface describes in its section APB transfers. It holds the
+configuration registers, samples ``STATUS`` every cycle, and counts alignment drops and
+parity errors in saturating counters. ``ALIGN_LOSS`` counts the cycle after each pulse of the
+aligner's ``align_loss``, and ``PARITY_ERRk`` likewise the read lane's ``parity_error[k]``.
+
+Release 1.1 adds ``ALARM`` at 0x018, so that software sees an event that falls between two
+polls or comes after a counter has saturated. It takes six flops and a little logic beside
+the counters:
+
+* A lock-lost bit is set when the ``STATUS`` sample of the last cycle shows the port locked,
+  ``port_locked`` is now low and the port is enabled in ``CTRL``. A port that software
+  disables loses its lock some cycles after ``port_enable`` has fallen, so it sets nothing.
+* The alignment-lost bit is set by the same registered pulse that increments
+  ``ALIGN_LOSS``, and the parity bit by any of the eight that increment ``PARITY_ERRk``,
+  before the counters' saturation test.
+* A write to ``ALARM`` clears the bits given as 1 in its data, and the events of that cycle
+  are set again on top, so an event is never lost to a clearing write.
+* A core reset clears the register. An rx reset acts only through ``port_locked``.
+
+Release 1.1 is delivered as a functional change of release 1.0's routed top, which the chip
+has already placed. The partitions, the top's pins and outline and every cell outside the
+change stay as released. The integration notes list what the chip replaces.
+
 Clock-domain crossings
 ======================
 
