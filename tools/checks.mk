@@ -6,7 +6,10 @@ ifndef SS_LIBERTY
 include tools/flow.mk
 endif
 
-CHECKS_DIR = $(BUILD)/checks
+# Top layout under check
+# The released top keeps its logs in build/checks, any other layout in a folder of its own there.
+CHECK_TOP ?= gbx_top
+CHECKS_DIR = $(BUILD)/checks$(if $(filter-out gbx_top,$(CHECK_TOP)),/$(CHECK_TOP))
 CHECK_STAGE ?= routed
 CORNERS ?= SS FF
 LIBERTY_SS = $(SS_LIBERTY) $(SRAM_LIBERTY)
@@ -37,14 +40,14 @@ verdict = status=$$?; tail -n 1 $(1) | grep -qx '$(2) PASS.*' && test $$status -
 timing_session = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBERTY="$(LIBERTY_$(3))" $(5) \
 	$(PNR_TOOL) -threads $(THREADS) -exit scripts/$(1).tcl > $(4) 2>&1
 
-design_inputs = CHECK_TOP_NETLIST=$(call netlist,gbx_top) CHECK_PORT_NETLIST=$(call netlist,gbx_port) \
-	CHECK_TOP_SPEF=$(call extracted,gbx_top,$(1)) CHECK_PORT_SPEF=$(call extracted,gbx_port,$(1)) \
+design_inputs = CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_PORT_NETLIST=$(call netlist,gbx_port) \
+	CHECK_TOP_SPEF=$(call extracted,$(CHECK_TOP),$(1)) CHECK_PORT_SPEF=$(call extracted,gbx_port,$(1)) \
 	CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=constraints/gbx_top.$(2).sdc
 
-.PHONY: checks flat-timing clock-report gray-report slvt-share scan-shift xprop checks-cases sim-netlists \
-	flat-timing-one clock-report-one gray-report-one
+.PHONY: checks flat-timing clock-report gray-report test-clock-gap slvt-share scan-shift xprop checks-cases \
+	sim-netlists flat-timing-one clock-report-one gray-report-one test-clock-gap-one
 
-checks: flat-timing clock-report gray-report slvt-share scan-shift xprop
+checks: flat-timing clock-report gray-report test-clock-gap slvt-share scan-shift xprop
 
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)
@@ -83,9 +86,30 @@ gray-report-one:
 	  $(call verdict,$(LOG),GRAY POINTERS)
 	@sed -n '/^bus /,/^buses:/p' $(LOG)
 
+# Test clock gap at the partition pins
+# The top is timed with the partition's views, so that the arrivals are taken at its pins on
+# the top's extraction.
+PORT_VIEW_SS = slow
+PORT_VIEW_FF = fast
+gap_inputs = CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_TOP_SPEF=$(call extracted,$(CHECK_TOP),$(1)) \
+	CHECK_PORT_VIEW=$(BUILD)/gbx_port/gbx_port_$(PORT_VIEW_$(1)).lib CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	CHECK_SDC=constraints/gbx_top.shift.sdc
+
+test-clock-gap:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for corner in $(CORNERS); do \
+	  $(MAKE) --no-print-directory -f tools/checks.mk test-clock-gap-one CORNER=$$corner \
+	    LOG=$(CHECKS_DIR)/test_clock_gap.$$corner.log || failed=1; \
+	done; test $$failed -eq 0
+
+test-clock-gap-one:
+	@$(call timing_session,test_clock_gap,shift,$(CORNER),$(LOG),$(call gap_inputs,$(CORNER))); \
+	  $(call verdict,$(LOG),TEST CLOCK GAP)
+	@sed -n '/^partition /,/^$$/p' $(LOG); tail -n 1 $(LOG)
+
 slvt-share:
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/slvt_share.py --level gbx_port $(call netlist,gbx_port) 4 --level gbx_top $(call netlist,gbx_top) 1 \
+	@$(PYTHON) scripts/slvt_share.py --level gbx_port $(call netlist,gbx_port) 4 --level gbx_top $(call netlist,$(CHECK_TOP)) 1 \
 	  > $(CHECKS_DIR)/slvt_share.log 2>&1; $(call verdict,$(CHECKS_DIR)/slvt_share.log,SLVT SHARE)
 	@cat $(CHECKS_DIR)/slvt_share.log
 
@@ -96,7 +120,7 @@ slvt-share:
 SIM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog
 SIM_CELL_FILES = $(CHECKS_DIR)/cells/seq_delayed.v $(foreach group,AO INVBUF OA SIMPLE,$(SIM_MODELS)/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
 	$(SIM_MODELS)/stdcell/empty.v $(SIM_MODELS)/fakeram7_256x34.v
-SIM_TOP ?= $(call netlist,gbx_top)
+SIM_TOP ?= $(call netlist,$(CHECK_TOP))
 SIM_PORT ?= $(call netlist,gbx_port)
 SIM_DIR ?= $(CHECKS_DIR)/sim
 
@@ -186,3 +210,29 @@ gray-doc-cases:
 	  2> $(CASES_DIR)/gray_doc_missing.log
 	grep -q 'FF: no log' $(CASES_DIR)/gray_doc_missing.log
 	@echo "the Gray pointer document refused a cut log and a missing one"
+
+# The test clock gap check must fail on a small top whose u_port1 rx clock runs six buffers
+# behind its core clock and whose u_port2 rx clock pin never sees the test clock, and must not
+# blame u_port0, which is fed as the layout does. It must also fail on partial parasitics and
+# on a missing view.
+.PHONY: test-clock-gap-cases
+checks-cases: test-clock-gap-cases
+gap_case = CHECK_TOP_NETLIST=$(CASES)/gap_top.v CHECK_PORT_VIEW=$(CASES)/gap_port.lib CHECK_SDC=$(CASES)/gap.sdc \
+	CHECK_PARASITICS=none
+gap_log = $(CASES_DIR)/test_clock_gap$(1).log
+
+test-clock-gap-cases:
+	mkdir -p $(CASES_DIR)
+	! $(call timing_session,test_clock_gap,shift,SS,$(call gap_log),$(gap_case))
+	grep -q '^FAIL u_port1: test clock gap +[0-9.]* ps, over 40 ps' $(call gap_log)
+	grep -q '^FAIL u_port2: no test_clk arrival at rx_clk' $(call gap_log)
+	! grep -q '^FAIL u_port0' $(call gap_log)
+	tail -n 1 $(call gap_log) | grep -q '^TEST CLOCK GAP FAIL'
+	! $(call timing_session,test_clock_gap,shift,SS,$(call gap_log,_partial_spef),$(gap_case) \
+	  CHECK_PARASITICS=spef CHECK_TOP_SPEF=$(CASES)/gap_top.spef)
+	grep -q 'parasitics do not cover' $(call gap_log,_partial_spef)
+	! $(call timing_session,test_clock_gap,shift,SS,$(call gap_log,_no_view),$(gap_case) \
+	  CHECK_PORT_VIEW=$(CASES_DIR)/no_such_view.lib)
+	grep -q 'missing input .*no_such_view.lib' $(call gap_log,_no_view)
+	@sed -n '/^partition /,$$p' $(call gap_log)
+	@echo "the test clock gap check failed on its bad inputs"
