@@ -93,11 +93,12 @@ else
 ci: check-cases gbx_port-check
 endif
 
-# Sign-off of both levels, built from the netlists up
+# Sign-off of both levels, built from the netlists up, then of release 1.1's top
 # The partition is routed and its views written before the top is built on them. Every
 # sign-off run and the project's own checks are run even after one of them fails, and the
 # target fails at the end. Levels named in ECO_LEVELS get the timing ECO on the parasitics
-# of a first sign-off run before their final one.
+# of a first sign-off run before their final one. Release 1.0's layouts are then compared
+# with the release, and the functional ECO of release 1.1 starts from its top.
 SIGNOFF_JOBS ?= 8
 ECO_LEVELS   ?= gbx_top
 signoff:
@@ -112,11 +113,14 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) -k -f tools/checks.mk checks || failed="$$failed checks"; \
+	$(MAKE) release-layouts || failed="$$failed release-layouts"; \
+	$(MAKE) $(ECO_LEVEL)-signoff || failed="$$failed $(ECO_LEVEL)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Hand-off views of each level for the chip, written from its final layout
 # No layout is rebuilt here. The top's final database is the ECO variant's where that is
-# newer than the routed one, and the merged GDS must come from the same database.
+# newer than the routed one, and the merged GDS must come from the same database. The
+# parasitics are those of the level's sign-off run, which must have checked this very layout.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
 final_results = $(if $(shell test $(call ORFS_RESULTS,$(1),eco)/6_final.odb -nt $(call ORFS_RESULTS,$(1))/6_final.odb && echo eco),$(call ORFS_RESULTS,$(1),eco),$(call ORFS_RESULTS,$(1)))
@@ -125,25 +129,56 @@ HANDOFF_LEFS_gbx_port = $(LEFS_gbx_port)
 HANDOFF_LEFS_gbx_top = $(LEFS_gbx_port) $(KIT_LEF)/fakeram7_256x34.lef $(HANDOFF_DIR)/gbx_port/gbx_port.lef
 HANDOFF_PARTS_gbx_top = gbx_port
 
-.PHONY: handoff gbx_port-handoff gbx_top-handoff
+# Release 1.1's top keeps the cell name gbx_top. It stands on release 1.0's partition, whose
+# folder it reads and never writes again.
+HANDOFF_LAYOUT_gbx_top_eco ?= $(BUILD)/gbx_top_eco
+HANDOFF_SIGNOFF_gbx_top_eco ?= $(BUILD)/signoff/gbx_top_eco
+HANDOFF_MACROS_gbx_top_eco = $(call HANDOFF_MACROS_gbx_top,$(1))
+HANDOFF_LEFS_gbx_top_eco = $(HANDOFF_LEFS_gbx_top)
+HANDOFF_PARTS_gbx_top_eco = gbx_port
+
+# One level's folder
+# $(1) level, $(2) cell, $(3) final database, $(4) netlist, $(5) merged GDS, $(6) sign-off run
+define handoff_level
+	test -s $(6)/layout/final.def || { echo "$(1)-handoff: no sign-off layout in $(6)/layout/final.def"; exit 1; }
+	for spef in $(foreach corner,$(HANDOFF_CORNERS),$(6)/parasitics/$(corner).spef); do \
+	  if [ ! -s $$spef ]; then echo "$(1)-handoff: $$spef is missing or empty"; exit 1; fi; \
+	  if [ $$spef -ot $(6)/layout/final.def ]; then echo "$(1)-handoff: $$spef is older than sign-off's layout"; exit 1; fi; \
+	done
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	cp $(5) $(HANDOFF_DIR)/$(1)/$(2).gds
+	cp $(4) $(HANDOFF_DIR)/$(1)/$(2).v
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF_DIR)/$(1)/
+	for corner in $(HANDOFF_CORNERS); do cp $(6)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(2)_$$corner.spef || exit 1; done
+	$(call handoff_view,$(2),SS,$(3),$(HANDOFF_DIR)/$(1),$(call HANDOFF_MACROS_$(1),SS),$(6))
+	$(call handoff_view,$(2),TT,$(3),$(HANDOFF_DIR)/$(1),$(call HANDOFF_MACROS_$(1),TT),$(6))
+	$(call handoff_view,$(2),FF,$(3),$(HANDOFF_DIR)/$(1),$(call HANDOFF_MACROS_$(1),FF),$(6))
+	$(call handoff_check,$(2),$(HANDOFF_DIR)/$(1),$(HANDOFF_CORNERS),$(HANDOFF_LEFS_$(1)),$(call HANDOFF_MACROS_$(1),SS))
+	$(PYTHON) scripts/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) --cell $(2) --database $(3) --netlist $(4) \
+	  --gds $(5) --signoff $(6) --commit $$(git rev-parse --short HEAD) --corners $(HANDOFF_CORNERS) \
+	  --parts $(HANDOFF_PARTS_$(1))
+endef
+
+.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_eco-handoff
 handoff: gbx_port-handoff gbx_top-handoff
+ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb),)
+	$(MAKE) --no-print-directory gbx_top_eco-handoff
+else
+	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb yet, so release 1.1's top is not handed off"
+endif
 gbx_top-handoff: gbx_port-handoff
 
 gbx_port-handoff gbx_top-handoff: %-handoff: $(BUILD)/%/final.gds $(BUILD)/%/final.odb
 	cmp -s $(BUILD)/$*/final.odb $(call final_results,$*)/6_final.odb || \
 	  { echo "$*-handoff: $(BUILD)/$*/final.gds was not written from $(call final_results,$*)"; exit 1; }
-	rm -rf $(HANDOFF_DIR)/$*
-	mkdir -p $(HANDOFF_DIR)/$*/logs
-	cp $(BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
-	cp $(call final_results,$*)/6_final.v $(HANDOFF_DIR)/$*/$*.v
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_DIR)/$*/
-	$(call handoff_view,$*,SS,$(call final_results,$*)/6_final.odb,$(HANDOFF_DIR)/$*,$(call HANDOFF_MACROS_$*,SS))
-	$(call handoff_view,$*,TT,$(call final_results,$*)/6_final.odb,$(HANDOFF_DIR)/$*,$(call HANDOFF_MACROS_$*,TT))
-	$(call handoff_view,$*,FF,$(call final_results,$*)/6_final.odb,$(HANDOFF_DIR)/$*,$(call HANDOFF_MACROS_$*,FF))
-	$(call handoff_check,$*,$(HANDOFF_DIR)/$*,$(HANDOFF_CORNERS),$(HANDOFF_LEFS_$*),$(call HANDOFF_MACROS_$*,SS))
-	$(PYTHON) scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --database $(call final_results,$*)/6_final.odb \
-	  --gds $(BUILD)/$*/final.gds --commit $$(git rev-parse --short HEAD) --corners $(HANDOFF_CORNERS) \
-	  --parts $(HANDOFF_PARTS_$*)
+	$(call handoff_level,$*,$*,$(call final_results,$*)/6_final.odb,$(call final_results,$*)/6_final.v,$(BUILD)/$*/final.gds,$(BUILD)/signoff/$*)
+
+gbx_top_eco-handoff: $(HANDOFF_LAYOUT_gbx_top_eco)/final.gds $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
+	$(call handoff_level,gbx_top_eco,gbx_top,$(HANDOFF_LAYOUT_gbx_top_eco)/final.odb,$(HANDOFF_LAYOUT_gbx_top_eco)/final.v,$(HANDOFF_LAYOUT_gbx_top_eco)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_eco))
+
+$(HANDOFF_DIR)/gbx_port/MANIFEST:
+	$(MAKE) --no-print-directory gbx_port-handoff
 
 # Gray pointer report as a document
 # The check is run again at SS and FF, and the document is written even where a bus misses a

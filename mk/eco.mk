@@ -28,3 +28,33 @@ $(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port,$
 
 .PHONY: $(ECO_LEVEL)-synth
 $(ECO_LEVEL)-synth: $(ECO_DIR)/synth.v
+
+# Release 1.0's final layouts, byte for byte as released
+# The digests were taken from a clean rebuild of the release. A rebuild that differs fails
+# here before the ECO starts from it.
+RELEASE_DIGESTS = runs/release-1.0.sha256
+
+.PHONY: release-layouts release-layouts-cases
+release-layouts:
+	$(PYTHON) scripts/release_digests.py $(RELEASE_DIGESTS)
+
+# The comparison must refuse a file that differs from its digest and one that is missing
+release-layouts-cases:
+	$(PYTHON) scripts/release_digests.py tests/cases/release/good.sha256
+	! $(PYTHON) scripts/release_digests.py tests/cases/release/changed.sha256 > $(BUILD)/release_changed.log
+	grep -q '^FAIL tests/cases/floorplan/gbx_port_pins_good.def: differs' $(BUILD)/release_changed.log
+	! $(PYTHON) scripts/release_digests.py tests/cases/release/missing.sha256 > $(BUILD)/release_missing.log
+	grep -q '^FAIL tests/cases/release/no_such.def: missing' $(BUILD)/release_missing.log
+
+# Release 1.1's sign-off: the functional ECO on the released top, sign-off of its layout, the
+# project's own checks on it and the equivalence of its final netlist with the patched RTL.
+# Each step runs even after an earlier one fails, and the target fails at the end.
+.PHONY: $(ECO_LEVEL)-signoff
+$(ECO_LEVEL)-signoff:
+	@failed=""; \
+	$(MAKE) $(ECO_LEVEL)-final || failed="$$failed layout"; \
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sign-off"; \
+	$(MAKE) -k -f tools/checks.mk checks CHECK_TOP=$(ECO_LEVEL) || failed="$$failed checks"; \
+	$(MAKE) $(ECO_LEVEL)-equivalence || failed="$$failed equivalence"; \
+	if [ -n "$$failed" ]; then echo "$(ECO_LEVEL)-signoff: failed:$$failed"; exit 1; fi
+include mk/eco_layout.mk

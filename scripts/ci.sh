@@ -29,6 +29,10 @@ step top-bench signoff run signoff/gbx_top.toml --only lock,design,bench,coverag
 step port-mutants signoff run signoff/gbx_port.toml --only mutants --out "$logs/port-mutants" -j 4
 step top-mutants signoff run signoff/gbx_top.toml --only mutants --out "$logs/top-mutants" -j 4
 
+# Release 1.1's patched copy: its lock, design and testbench
+step eco-bench bash -c 'make eco-src && signoff run signoff/gbx_top_eco.toml --only lock,design,bench --out "$0" -j 4' "$logs/eco-bench"
+step release-cases make release-layouts-cases
+
 # Partition through global placement, with its own checks
 step floorplan-cases make check-cases
 step port-place make gbx_port-place

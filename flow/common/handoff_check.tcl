@@ -96,5 +96,6 @@ puts "$level.shift.sdc: read"
 foreach fault $faults {
   puts "FAIL $fault"
 }
-puts "HANDOFF VIEWS [expr {[llength $faults] ? "FAIL" : "PASS"}] ($level)"
+# Named after the folder, because the ECO top keeps the released top's cell name
+puts "HANDOFF VIEWS [expr {[llength $faults] ? "FAIL" : "PASS"}] ([file tail [file normalize $dir]])"
 exit [expr {[llength $faults] > 0}]
