@@ -135,19 +135,19 @@ endef
 include tools/eqcheck.mk
 
 # Hand-off views of a finished level, one corner a session, then read back together
-# $(1) level, $(2) corner, $(3) final database, $(4) folder, $(5) Liberty of its macros
-RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# $(1) cell, $(2) corner, $(3) final database, $(4) folder, $(5) Liberty of its macros,
+# $(6) the level's sign-off run
 corner_liberty = $(subst _SS_,_$(1)_,$(SS_LIBERTY))
 
 define handoff_view
 	HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(3) HANDOFF_DIR=$(4) \
 	  HANDOFF_LIBERTY="$(call corner_liberty,$(2)) $(5)" HANDOFF_SDC=$(4)/$(1).func.sdc \
-	  HANDOFF_RULES=$(RCX_RULES) HANDOFF_LEF=$(if $(filter SS,$(2)),$(4)/$(1).lef) \
+	  HANDOFF_SIGNOFF_DEF=$(6)/layout/final.def HANDOFF_LEF=$(if $(filter SS,$(2)),$(4)/$(1).lef) \
 	  $(PNR_TOOL) -threads $(THREADS) -exit flow/common/handoff_views.tcl > $(4)/logs/views_$(2).log 2>&1 \
 	  || { tail -20 $(4)/logs/views_$(2).log; exit 1; }
 endef
 
-# $(1) level, $(2) folder, $(3) corners, $(4) LEFs under the abstract, $(5) Liberty of its macros at SS
+# $(1) cell, $(2) folder, $(3) corners, $(4) LEFs under the abstract, $(5) Liberty of its macros at SS
 define handoff_check
 	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNERS="$(3)" HANDOFF_LEFS="$(4)" \
 	  HANDOFF_LIBERTY="$(SS_LIBERTY) $(5)" \
