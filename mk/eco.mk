@@ -53,8 +53,24 @@ release-layouts-cases:
 $(ECO_LEVEL)-signoff:
 	@failed=""; \
 	$(MAKE) $(ECO_LEVEL)-final || failed="$$failed layout"; \
+	$(MAKE) $(ECO_LEVEL)-frozen-list || failed="$$failed frozen-list"; \
 	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sign-off"; \
 	$(MAKE) -k -f tools/checks.mk checks CHECK_TOP=$(ECO_LEVEL) || failed="$$failed checks"; \
 	$(MAKE) $(ECO_LEVEL)-equivalence || failed="$$failed equivalence"; \
 	if [ -n "$$failed" ]; then echo "$(ECO_LEVEL)-signoff: failed:$$failed"; exit 1; fi
 include mk/eco_layout.mk
+
+# The frozen table's exceptions must name exactly the cells that the ECO removed
+.PHONY: $(ECO_LEVEL)-frozen-list frozen-list-cases
+$(ECO_LEVEL)-frozen-list:
+	$(PYTHON) scripts/check_frozen_list.py signoff/$(ECO_LEVEL).toml $(ECO_DIR)/layout_removed_cells.txt \
+	  --added "u_regs.alarm_reg*"
+
+frozen-list-cases:
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/check_frozen_list.py tests/cases/frozen/config.toml tests/cases/frozen/removed_good.txt \
+	  --added "u_regs.alarm_reg*"
+	! $(PYTHON) scripts/check_frozen_list.py tests/cases/frozen/config.toml tests/cases/frozen/removed_other.txt \
+	  --added "u_regs.alarm_reg*" > $(BUILD)/frozen_list_other.log
+	grep -q '^FAIL _3_: removed but not excepted' $(BUILD)/frozen_list_other.log
+	grep -q '^FAIL _2_: excepted but not removed' $(BUILD)/frozen_list_other.log
