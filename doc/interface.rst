@@ -263,7 +263,8 @@ between two polls, or one more error on a saturated counter. Its bits are set on
 
 * bit ``p`` (0 to 3) at every fall of ``port_locked`` of port ``p`` while its
   ``port_enable`` is 1, so a loss of lock and an rx reset of an enabled port set it, and a
-  port that software disables does not
+  port that software disables does not (a fall in the core cycle of the write that clears
+  ``port_enable`` still counts, since the register holds its old value in that cycle)
 * bit 4 at every fall of ``aligned`` that ``ALIGN_LOSS`` counts, also once the counter has
   saturated
 * bit 5 at every parity error that a ``PARITY_ERRk`` counts, in any bank, also once that
@@ -389,7 +390,7 @@ Requests that meet
      - every run
    * - ``ALARM`` event in the core cycle of a write that clears its bit
      - The bit stays set. The write clears only bits without an event in that cycle.
-     - ``errors``, and the register file's own bench
+     - ``errors`` (a lock loss of port 0), and the register file's own bench for every bit
    * - Back-to-back writes to one register
      - They take effect in order, and a later read returns the last value.
      - ``traffic``

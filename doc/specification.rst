@@ -970,6 +970,80 @@ every bank and in both halves, and the ``errors`` run checks the error block and
 of each bank. Every run also passes on the synthesized and on the final netlist, from three
 random starts and from all ones.
 
+Alarm register (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's testbench is the released one with ``eco/tb.patch`` applied. The twelve runs
+stay, and the checks of ``ALARM`` go into the runs where its events already happen. No
+released check was removed. The one released check that the new register map contradicts,
+an error expected at 0x018 in ``traffic``, now expects a normal answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - ``ALARM`` checks
+   * - ``traffic``
+     - 0 after reset and after alignment. 0x018 is read and written without error, while
+       0x01C, 0x01A and the other unused addresses still end with ``apb_pslverr``. Port 1
+       disabled by software gives 0x10 (the alignment drop only). Writes above bit 5 and to
+       other addresses change nothing. A write of 0 keeps a bit, a write of 1 clears it.
+   * - ``rx_reset``
+     - Each rx reset sets its port's bit and the alignment bit (0x11, 0x13, 0x14, 0x18).
+       Bits are cleared one at a time, and bit 0 is kept through port 1's reset.
+   * - ``core_reset``
+     - 0 at the start of every relock. An rx reset of port 0 gives 0x11, and the core reset
+       after it clears the register.
+   * - ``errors``
+     - CRC, block 1 and OMF errors set nothing. Each of the ten parity flips sets bit 5, the
+       alignment drop sets bit 4. A lock loss of port 0 is moved in 1 ns steps against a
+       write, found at the write's own core cycle by a bisection with ``CTRL`` writes, and a
+       clearing write in that cycle must keep the bit, one a cycle earlier must clear it.
+   * - ``lock_loss``
+     - The lost lock of each case sets its bits (0x08, 0x18, 0x1F, 0x12), timed-out
+       attempts and a change of R set nothing.
+
+The register file's own testbench (``tb/gbx_regfile_tb.sv`` in the patch, ``make
+alarm-bench``, in both simulators) drives ``gbx_regfile`` through the four-phase handshake
+and checks what the ports cannot reach. Every event is placed at two cycles before to two
+cycles after a clearing write, and all six at once. ``ALIGN_LOSS`` and each ``PARITY_ERRk``
+are driven to saturation by 65,535 pulses, after which more events must still set bits 4 and
+5. At the top, 65,535 alignment drops would take about 236 ms of simulated time, some 350
+times the whole bench. The same bench checks the decode, each bit's clearing and keeping, and
+the resets, in 564 checks over 137,549 cycles.
+
+No access can arrive in the first core cycle after a core reset ends, because the register
+file's request synchronizer is reset with the core. The unit bench holds an ``ALARM`` read
+across the release, which is served seven cycles after it and returns 0. In ``core_reset``
+the first transfer after the release is an ``ALARM`` read, which ends with ``apb_pslverr``
+as the section Requests that meet of the interface allows, and the next read returns 0.
+
+Each new check was seen to fail on a bad input. On the released RTL the five changed runs
+fail (16 to 51 failures each), since every ``ALARM`` access ends with ``apb_pslverr``. On
+deliberately wrong copies of the register file, written apart from the design's, the unit
+bench fails every one: a clear that wins over an event, a write of 0 that clears, bits 4 or 5
+lost once a counter saturates, parity from one bank only, a lock bit set while the lock is
+low, the enable ignored, no reset, and wrong decodes. Two of them pass the top's runs, since
+the top cannot saturate a counter, and a third (bit 4 taken from every fall of ``aligned``)
+behaves the same as the design at the top, because the aligner and the register file are
+reset together.
+
+Sign-off's default draw of mutants on release 1.1 (run 023) catches 30 of 30 and 18 of 20 in
+control logic, with the two survivors argued under Survivors at the top. None of the draw
+lands in the changed lines of the register file. Ten more draws (``--seed 1`` to ``10``)
+put one mutant there, ``port_locked[1]`` stuck at 1 in the lock-lost event, which
+``rx_reset`` catches. Those draws also found survivors elsewhere in the register file
+(address capture, read data, the timer, the state machine, and the ``PARITY_ERRk``
+saturation constant, which only the unit bench catches), and four of the ten draws scored
+under the 85% bar over all modules. That is a weakness of the top's bench in general, listed
+here, and not of the change.
+
+Two weaknesses stay. The top-level check of the clearing cycle covers only port 0's lock
+bit, so the alignment and parity cases rest on the unit bench, which sign-off does not count.
+And that check calibrates the cycle with ``CTRL`` writes, so it relies on a fall in the cycle
+of the disabling write still counting, which the interface states and the unit bench checks.
+
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~
 

@@ -29,6 +29,9 @@ $(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port,$
 .PHONY: $(ECO_LEVEL)-synth
 $(ECO_LEVEL)-synth: $(ECO_DIR)/synth.v
 
+# Testbench of the patched register file alone
+include tools/alarm_bench.mk
+
 # Release 1.0's final layouts, byte for byte as released
 # The digests were taken from a clean rebuild of the release. A rebuild that differs fails
 # here before the ECO starts from it.
@@ -57,6 +60,7 @@ $(ECO_LEVEL)-signoff:
 	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sign-off"; \
 	$(MAKE) -k -f tools/checks.mk checks CHECK_TOP=$(ECO_LEVEL) || failed="$$failed checks"; \
 	$(MAKE) $(ECO_LEVEL)-equivalence || failed="$$failed equivalence"; \
+	$(MAKE) alarm-bench || failed="$$failed alarm-bench"; \
 	if [ -n "$$failed" ]; then echo "$(ECO_LEVEL)-signoff: failed:$$failed"; exit 1; fi
 include mk/eco_layout.mk
 

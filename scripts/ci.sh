@@ -31,6 +31,7 @@ step top-mutants signoff run signoff/gbx_top.toml --only mutants --out "$logs/to
 
 # Release 1.1's patched copy: its lock, design and testbench
 step eco-bench bash -c 'make eco-src && signoff run signoff/gbx_top_eco.toml --only lock,design,bench --out "$0" -j 4' "$logs/eco-bench"
+step eco-unit-bench make alarm-bench
 step eco-cases make release-layouts-cases frozen-list-cases
 
 # Partition through global placement, with its own checks
