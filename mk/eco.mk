@@ -78,3 +78,11 @@ frozen-list-cases:
 	  --added "u_regs.alarm_reg*" > $(BUILD)/frozen_list_other.log
 	grep -q '^FAIL _3_: removed but not excepted' $(BUILD)/frozen_list_other.log
 	grep -q '^FAIL _2_: excepted but not removed' $(BUILD)/frozen_list_other.log
+
+# The README's and run record's picture of the change: macros, added cells and ALARM's flops
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: $(ECO_LEVEL)-doc-image
+$(ECO_LEVEL)-doc-image:
+	$(PICTURE_PYTHON) scripts/eco_picture.py $(ECO_DIR)/final.def --start $(BUILD)/gbx_top/final.def \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LEFS_gbx_top))) --flops "u_regs.alarm_reg" \
+	  --out doc/images/$(ECO_LEVEL)_changes.png

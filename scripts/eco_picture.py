@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Picture of a functional ECO: the die, its macros, and the cells that the ECO added."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--start", required=True, help="DEF before the ECO, whose cells are not drawn")
+    parser.add_argument("--flops", required=True, help="name prefix of the added flops")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.lef)
+    text = open(args.def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    pattern = re.compile(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|LOCKED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    start_text = open(args.start).read()
+    start_components = start_text[start_text.index("\nCOMPONENTS"):start_text.index("END COMPONENTS")]
+    released = {name for name, *_ in pattern.findall(start_components)}
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("picture")
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("die", "macro", "cell", "flop"), 1)}
+    top.shapes(layers["die"]).insert(db.DBox(*die))
+    counts = {"macro": 0, "cell": 0, "flop": 0}
+    for name, master, x, y, orient in pattern.findall(components):
+        if master.startswith(("fakeram", "gbx_port")):
+            kind = "macro"
+        elif name.replace("\\", "").startswith(args.flops):
+            kind = "flop"
+        elif master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        elif name not in released:
+            kind = "cell"
+        else:
+            continue
+        if master not in sizes:
+            sys.exit(f"eco_picture: no LEF size for {master}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = int(x) / units, int(y) / units
+        top.shapes(layers[kind]).insert(db.DBox(x0, y0, x0 + width, y0 + height))
+        counts[kind] += 1
+    if not counts["cell"] or not counts["flop"]:
+        sys.exit(f"eco_picture: found {counts['cell']} added cells and {counts['flop']} added flops")
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.show_layout(layout, False)
+    view.add_missing_layers()
+    styles = {1: 0x000000, 2: 0x9fb4c7, 3: 0xd62728, 4: 0x2ca02c}
+    node = view.begin_layers()
+    while not node.at_end():
+        props = node.current()
+        color = styles[props.source_layer]
+        props.frame_color = props.fill_color = color
+        props.dither_pattern = 1 if props.source_layer == 1 else 0
+        props.width = 2 if props.source_layer in (3, 4) else 1
+        view.set_layer_properties(node, props)
+        node.next()
+    view.max_hier()
+    view.zoom_box(db.DBox(*die).enlarged(2, 2))
+    height = int(args.width * (die[3] - die[1] + 4) / (die[2] - die[0] + 4))
+    view.save_image(args.out, args.width, height)
+    print(f"eco_picture: {counts['macro']} macros, {counts['cell']} added cells, {counts['flop']} added flops")
+
+
+if __name__ == "__main__":
+    main()
