@@ -17,18 +17,49 @@ The picture shows the placed top of release 1.0 (run 022): the partitions on the
 behind the port strip, the six SRAM columns and the keep-out. In a clean rebuild of the
 release (run 022, commit af06655) both levels pass every sign-off check in both modes and at
 SS, TT and FF, with the die area of the outline fixed at RTL freeze (219.402 x 127.980 um,
-28,079 um2), and the release bars, and every one of the project's own checks passes. What
-the sign-off does not cover is listed under Known limits. Runs are numbered as in the runs table (runs/README.rst), and every
+28,079 um2), and the release bars, and every one of the project's own checks passes. Release
+1.1 adds one register to that layout by a functional ECO and is signed off in the same way
+(section Release 1.1, run 023). What the sign-off does not cover is listed under Known
+limits. Runs are numbered as in the runs table (runs/README.rst), and every
 figure below names its run and report. The ports, registers and protocols are given in the
 Verbena-GBX interface document, and the design in the Verbena-GBX specification.
+
+Release 1.1
+===========
+
+Release 1.1 adds one register, ``ALARM`` at 0x018, which keeps a lost lock, a lost alignment
+and a parity error until software clears them (the Verbena-GBX interface, section APB
+registers). It was made as a functional change of release 1.0's routed top, as a late change
+reaches a macro that the chip has already placed:
+
+* No pin, pin shape, pin order or outline changes, and the four partitions are release 1.0's
+  own, instance and views alike.
+* Every release cell stays where it was placed. The change adds 464 cells (six scan flops,
+  the new read and error logic and its repair buffers) into free sites of the core channels,
+  and removes 215 release cells of the old read and error logic that no longer drive
+  anything. Routing changed on 1,600 nets (run 023).
+* The six new flops are on ``core_clk`` leaves of the existing tree and in scan chain 17,
+  which grows from 744 to 750 flops. Every other chain is unchanged.
+* Software sees 0x018 answer without ``apb_pslverr``. Everything else in the register map
+  behaves as in release 1.0.
+
+The chip replaces the top's GDS, netlist, Liberty views and SPEF with those of
+``build/handoff/gbx_top_eco/``. The cell keeps the name ``gbx_top``. The LEF, written again
+from the changed database, is byte for byte release 1.0's, so the chip's floorplan and routing
+over the macro stand. The partition's views (``build/handoff/gbx_port/``) are the same files in
+both releases. Release
+1.1's top is signed off in its own configuration, ``signoff/gbx_top_eco.toml``, against the
+same limits as release 1.0's, and its figures are given in run 023.
 
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of both levels into ``build/handoff/LEVEL/``, and ``make
-gbx_port-handoff`` or ``make gbx_top-handoff`` does it for one level. The target rebuilds no
-layout. Every view is written from the level's final database, which at the top is the one
-after the ECO stage.
+``make handoff`` gathers the views of each level into ``build/handoff/LEVEL/``: release 1.0's
+partition and top, and release 1.1's top in ``build/handoff/gbx_top_eco/``. ``make
+gbx_port-handoff``, ``make gbx_top-handoff`` or ``make gbx_top_eco-handoff`` does it for one
+level. The target rebuilds no layout. Every view is written from the level's final database,
+which at release 1.0's top is the one after its timing ECO stage, and at release 1.1's top
+the one after the functional ECO.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +87,8 @@ after the ECO stage.
      - The netlist that the flow wrote with the final database.
    * - parasitics
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - Extracted in each corner's session with the kit's extraction rules.
+     - Sign-off's own extraction of each corner, the parasitics that the level was signed
+       off with, copied after a check that sign-off read the same layout.
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - The two mode files of ``constraints/``, copied.
@@ -74,8 +106,10 @@ constraints derate the SRAMs by 10% on each side (0.90 early, 1.10 late) instead
 the cells, at every corner.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level carry the same
-wire parasitics. Sign-off of run 022 likewise found 74.7 pF of wire capacitance in the top at
-each corner, and the partition's sign-off 10.5 pF. The top's SPEF ends at the partitions'
+wire parasitics: 74.7 pF of wire capacitance in release 1.0's top at each corner (run 022),
+77.1 pF in release 1.1's (run 023) and 10.5 pF in the partition. Release 1.0 was first handed
+off with the router's extraction, 7% more capacitance at the top and 13% more in the
+partition than sign-off's. The top's SPEF ends at the partitions'
 pins. The nets inside the partitions are in the partition's SPEF, which must be read under
 each of ``u_port0`` to ``u_port3``, as the project's flat timing check does.
 
@@ -609,9 +643,9 @@ behind one clock gate stay together, which spreads some chains over a wider area
      - the port strip and channels W and M1, mostly in the south
    * - 17
      - ``core_clk``
-     - 744
+     - 744, 750 in release 1.1
      - as shifted in
-     - channel M2
+     - channel M2, and the six ``ALARM`` flops in release 1.1
    * - 18
      - ``core_clk``
      - 744
@@ -648,7 +682,8 @@ top's own. The chains hold 21,104 scan flops, every scan flop of the design. The
 ``make -f tools/checks.mk scan-shift`` shifted a pattern through every chain of the final
 netlists of run 022 and read it back unchanged after the chain's length, with the inversion
 of chains 23 and 24 (build/checks/sim/scan_shift.log, SCAN SHIFT PASS). The chain lengths
-and inversions are those of the table in run 022 as well.
+and inversions are those of the table in run 022 as well. On release 1.1's netlist the same
+check traced 21,110 scan flops and passed through every chain (run 023).
 
 Known limits
 ============
@@ -674,8 +709,10 @@ for the specification's assumption.
 The abstract blocks the keep-out on every layer, as described in the section Keep-out.
 
 In ``shift`` the rx pin of each partition arrives 20.0 to 36.7 ps after its core pin at SS
-and 19.3 to 29.8 ps after it at FF on sign-off's extraction (the top's ECO stage, run 022),
-inside the partition's budget of 40 ps. The gap rests on the wire from the core tree to the
+and 19.3 to 29.8 ps after it at FF on sign-off's extraction of release 1.0 (run 022), and
+19.9 to 36.6 ps and 19.2 to 29.7 ps on release 1.1's (run 023), inside the partition's budget
+of 40 ps. The own check ``make -f tools/checks.mk test-clock-gap`` fails over that budget at
+either corner, on either top layout. The gap rests on the wire from the core tree to the
 rx mux in the port strip; a chip that moves the partition or rebuilds its clock feed must
 measure it again. The project's flat timing check, which links the top and the four
 partitions with their extracted wires, meets shift hold at SS with 39.3 ps and at FF with

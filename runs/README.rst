@@ -56,6 +56,8 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 022-frozen-outline-and-sign-off     gbx_top   ECO (11)      +81.8        0         +10.3      n/r             0    n/r
 022-frozen-outline-and-sign-off     gbx_port  sign-off      +140.3       0         +13.2      n/r             0    2253
 022-frozen-outline-and-sign-off     gbx_top   sign-off      +91.0        0         +9.9       n/r             0    4839
+023-alarm-functional-eco            gbx_top   ECO (12)      +38.9        0         +10.3      n/r             0    n/r
+023-alarm-functional-eco            gbx_top   sign-off 1.1  +58.7        0         +9.9       n/r             0    4863
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -89,3 +91,9 @@ timing at FF and a scan chain trace failed.
 (11) The ECO stage's own figures on the frozen-outline layout of run 021, with sign-off's
 extraction of the routed layout before the ECO and the router's extraction after it, for the
 last of the ECO variants that run 022 compares.
+
+(12) Release 1.1's functional ECO stage on release 1.0's final top, its own figures after
+routing on the router's extraction.
+
+The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
+(``signoff/gbx_top_eco.toml``).

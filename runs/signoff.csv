@@ -28,3 +28,18 @@ gbx_top,setup_slack_ns,0.091032
 gbx_top,synth_cells,22663
 gbx_top,timed_endpoints,27561
 gbx_top,wire_length_um,418418
+gbx_top_eco,bench_blocks_per_kcycle,3125
+gbx_top_eco,bench_cycles,162398
+gbx_top_eco,cell_area_um2,4862.98
+gbx_top_eco,core_area_um2,27960.6
+gbx_top_eco,die_area_um2,28079.1
+gbx_top_eco,excepted_endpoints,204
+gbx_top_eco,exceptions,12
+gbx_top_eco,hold_slack_ns,0.009932
+gbx_top_eco,max_delays_ns,0.8
+gbx_top_eco,period_ns,1
+gbx_top_eco,power_mw,91.1878
+gbx_top_eco,setup_slack_ns,0.058695
+gbx_top_eco,synth_cells,23236
+gbx_top_eco,timed_endpoints,27585
+gbx_top_eco,wire_length_um,428992
