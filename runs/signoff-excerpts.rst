@@ -1,8 +1,8 @@
 Sign-off excerpts
 =================
 
-The check lines of the release runs of both levels (``signoff run --release``, run 022), with
-the notes left out. Both ran in a clean clone of commit d96fe07 on the layouts of its ``make
+The check lines of the release runs of both levels of release 1.0 (``signoff run --release``,
+run 022) and of release 1.1's top (run 023), with the notes left out. Both ran in a clean clone of commit d96fe07 on the layouts of its ``make
 signoff``, which the rebuild at commit af06655 repeated unchanged, each with its own output folder (shown here as build/signoff/LEVEL); the partition
 with ``-j 4``, the top with ``-j 8``.
 
@@ -89,3 +89,64 @@ gbx_top
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS gbx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+gbx_top_eco
+-----------
+
+Release 1.1's top (run 023), ``signoff run signoff/gbx_top_eco.toml --release -j 8`` in a
+clean clone of commit fc45370 on the layouts of its ``make signoff``, with its own output
+folder (shown here as build/signoff/gbx_top_eco).
+
+::
+
+   signoff 1.6d: gbx_top_eco (block, asap7); logs in build/signoff/gbx_top_eco
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 30 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    6 of 6 items passed, 53 s
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  frozen       7 of 7 items passed, 120 s
+   PASS  parasitics   3 of 3 items passed, 159 s
+   PASS  electrical   13 of 13 items passed, 160 s
+   PASS  slack        39 of 39 items passed, 163 s
+   PASS  crossings    8 of 8 items passed, 170 s
+   PASS  corners      11 of 11 items passed, 170 s
+   PASS  macros       11 of 11 items passed, 209 s
+   PASS  coverage     3 of 3 items passed, 250 s
+   PASS  lvs          7 of 7 items passed, 294 s
+   PASS  routing      5 of 5 items passed, 373 s
+   PASS  rtl          7 of 7 items passed, 402 s
+   PASS  bench        21 of 21 items passed, 420 s
+   PASS  power        8 of 8 items passed, 520 s
+   PASS  ir           2 of 2 items passed, 604 s
+   PASS  exceptions   3 of 3 items passed, 677 s
+   PASS  constrained  19 of 19 items passed, 677 s
+   PASS  clocks       13 of 13 items passed, 677 s
+   PASS  sdc          28 of 28 items passed, 680 s
+   PASS  gatesim      24 of 24 items passed, 713 s
+   PASS  drc          3 of 3 items passed, 788 s
+   PASS  mutants      2 of 2 items passed, 882 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gbx_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen group's items on the same layout, from ``--only frozen -v``:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 46 s
+           pass ports: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+           pass placement: 0 changes
+           pass clock_tree: 0 changes
+           pass listed: 0 frozen.except names that match no change
+           note: placement: frozen.except allows 215 changes
+           note: clock_tree: frozen.except allows 6 changes
