@@ -36,13 +36,14 @@ and the register file's own testbench passing. `signoff run --release` gave SIGN
 [run 023](runs/023-alarm-functional-eco.rst), and the chip's side of the change is in the
 integration notes, section Release 1.1.
 
-**Release 1.0, still built.** Release 1.0's sources and scripts are unchanged, and `make
-signoff` still rebuilds it first: its final DEF and netlist of both levels come out byte for
+**Release 1.0, still built.** Release 1.0's RTL and testbench are unchanged, and `make
+signoff` still rebuilds it first with the same flow: its final DEF and netlist of both levels come out byte for
 byte as in a clean rebuild of its last commit, c7223f5 (`make release-layouts`, against
 [runs/release-1.0.sha256](runs/release-1.0.sha256)). Release 1.0 was signed off at commit
 af06655, with SIGNOFF PASS for both levels in `make signoff` and `signoff run --release`
 ([run 022](runs/022-frozen-outline-and-sign-off.rst)). The RTL of release 1.0 is frozen at
-commit 68ff1bb. `signoff/pending` is empty. What the sign-off does not cover (the sample of
+commit 68ff1bb. Its hand-off views now carry sign-off's own extraction as SPEF, in place
+of the router's (integration notes, section Hand-off views). `signoff/pending` is empty. What the sign-off does not cover (the sample of
 DRC windows at the top, the SRAMs' typical-only view) is listed in the integration notes under
 Known limits.
 
