@@ -49,7 +49,9 @@ from the changed database, is byte for byte release 1.0's, so the chip's floorpl
 over the macro stand. The partition's views (``build/handoff/gbx_port/``) are the same files in
 both releases. Release
 1.1's top is signed off in its own configuration, ``signoff/gbx_top_eco.toml``, against the
-same limits as release 1.0's, and its figures are given in run 023.
+same limits as release 1.0's. In the clean rebuild of commit fc45370 (run 023) it gave
+SIGNOFF PASS in both modes and at SS, TT and FF and in the release run, with every own check
+passing on its layout, and its figures below name that run.
 
 Hand-off views
 ==============
