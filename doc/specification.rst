@@ -222,6 +222,36 @@ Instance   Bank  Word
 The four blocks of one index are in four different banks of one parity (the parity of
 ``i``), which is what the bank schedule relies on.
 
+Bank clock gates (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (top ``gbx_top_lp``) clocks each bank's two macros through a clock gate of its
+own, instance ``u_bankB_gate`` of the wrapper ``clock_gate`` in the block store. The gate is
+open in exactly the cycles in which the bank's ``ce`` pin is high: a macro's clock pin rises
+at a rising edge of ``core_clk`` if and only if the bank's ``ce`` is high at that edge, and
+is otherwise held low. Its ``test_enable`` is ``test_mode``, so in ``shift`` every gate passes the
+clock, as the write windows' staging gates do. The macros' ``ce``, ``we``, address and data
+pins keep their release 1.1 logic, and every port, register and cycle at the ports stays as
+in release 1.1; only the number of clock edges at the macro pins changes.
+
+The enable is the bank's ``ce`` net itself (``bank_write | read_enable``). The gate's clock
+pin sees the edge about 110 ps before the macro pins at SS (the gate and the clock buffer
+behind it) and its setup is about 20 ps longer than the macro's, so its enable needs about
+130 ps more than the macros' ``ce`` pin. Release 1.1's worst setup slack at a ``ce`` pin at
+SS was +224.5 ps (bank 1; the other banks +225.0 to +419.2 ps, make -f tools/checks.mk
+bank-enable-slack on release 1.1's sign-off extraction), which leaves about 95 ps over those
+130 ps. An enable computed a cycle early from registered state and registered beside the
+gate was therefore not needed.
+
+A bank is busy in about 71% of the workload's cycles (78% at ``OH_REPEAT`` 1023) and idle
+while alignment is lost, so the macros' clock-pin energy of the idle cycles is saved; the
+power figures rest on the SRAM's typical view and are estimates.
+
+In simulation the bench's SRAM model no longer sees every core clock edge, so its read and
+write phase is taken from a count of core cycles that the bench steps on every rising edge
+of ``core_clk``, not from its own clock pin. A check in the model holds that each macro sees
+a clock edge in exactly the core cycles with its ``ce`` high.
+
 Bank schedule
 -------------
 
