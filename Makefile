@@ -39,12 +39,14 @@ route: gbx_port-views gbx_top-views
 # Release 1.1, a functional ECO on the released top
 include mk/eco.mk
 
+
 # Floorplan and scan targets on the placed design
 define check_rules
 .PHONY: $(1)-check $(1)-image $(1)-final-image $(1)-doc-image $(1)-floorplan-image
 $(1)-check: $(1)-place
-	$(PYTHON) scripts/check_floorplan.py $(1) --floorplan $(BUILD)/$(1)/floorplan.def \
-	  --placed $(BUILD)/$(1)/placed.def --config flow/$(1)/config.mk $(if $(filter gbx_top,$(1)),--lef $(BUILD)/gbx_port/gbx_port.lef)
+	$(PYTHON) scripts/check_floorplan.py $(or $(CHECK_AS_$(1)),$(1)) --floorplan $(BUILD)/$(1)/floorplan.def \
+	  --placed $(BUILD)/$(1)/placed.def --config flow/$(or $(CHECK_AS_$(1)),$(1))/config.mk \
+	  $(if $(filter gbx_top%,$(1)),--lef $(BUILD)/gbx_port/gbx_port.lef)
 
 $(1)-image: $(1)-place
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/placed.def \
@@ -73,6 +75,9 @@ DOC_IMAGE_RESOLUTION_gbx_port = 0.15
 DOC_IMAGE_RESOLUTION_gbx_top  = 0.3
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
+# Release 1.2, bank clock gates and spares on a top built again
+include mk/lp.mk
+
 # The floorplan check must refuse a pin on the wrong side
 .PHONY: check-cases
 check-cases:
@@ -93,12 +98,13 @@ else
 ci: check-cases gbx_port-check
 endif
 
-# Sign-off of both levels, built from the netlists up, then of release 1.1's top
+# Sign-off of both levels, built from the netlists up, then of release 1.1's and 1.2's tops
 # The partition is routed and its views written before the top is built on them. Every
 # sign-off run and the project's own checks are run even after one of them fails, and the
 # target fails at the end. Levels named in ECO_LEVELS get the timing ECO on the parasitics
 # of a first sign-off run before their final one. Release 1.0's layouts are then compared
-# with the release, and the functional ECO of release 1.1 starts from its top.
+# with the release, the functional ECO of release 1.1 starts from its top and its layout is
+# compared with release 1.1, and release 1.2's top is built again on release 1.0's partition.
 SIGNOFF_JOBS ?= 8
 ECO_LEVELS   ?= gbx_top
 signoff:
@@ -115,6 +121,8 @@ signoff:
 	$(MAKE) -k -f tools/checks.mk checks || failed="$$failed checks"; \
 	$(MAKE) release-layouts || failed="$$failed release-layouts"; \
 	$(MAKE) $(ECO_LEVEL)-signoff || failed="$$failed $(ECO_LEVEL)"; \
+	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.1.sha256 || failed="$$failed release-1.1-layouts"; \
+	$(MAKE) $(LP_LEVEL)-signoff || failed="$$failed $(LP_LEVEL)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Hand-off views of each level for the chip, written from its final layout
@@ -136,6 +144,13 @@ HANDOFF_SIGNOFF_gbx_top_eco ?= $(BUILD)/signoff/gbx_top_eco
 HANDOFF_MACROS_gbx_top_eco = $(call HANDOFF_MACROS_gbx_top,$(1))
 HANDOFF_LEFS_gbx_top_eco = $(HANDOFF_LEFS_gbx_top)
 HANDOFF_PARTS_gbx_top_eco = gbx_port
+
+# Release 1.2's top also keeps the cell name gbx_top and stands on the same partition folder
+HANDOFF_LAYOUT_gbx_top_lp ?= $(BUILD)/gbx_top_lp
+HANDOFF_SIGNOFF_gbx_top_lp ?= $(BUILD)/signoff/gbx_top_lp
+HANDOFF_MACROS_gbx_top_lp = $(call HANDOFF_MACROS_gbx_top,$(1))
+HANDOFF_LEFS_gbx_top_lp = $(HANDOFF_LEFS_gbx_top)
+HANDOFF_PARTS_gbx_top_lp = gbx_port
 
 # One level's folder
 # $(1) level, $(2) cell, $(3) final database, $(4) netlist, $(5) merged GDS, $(6) sign-off run
@@ -160,12 +175,17 @@ define handoff_level
 	  --parts $(HANDOFF_PARTS_$(1))
 endef
 
-.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_eco-handoff
+.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_eco-handoff gbx_top_lp-handoff
 handoff: gbx_port-handoff gbx_top-handoff
 ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb),)
 	$(MAKE) --no-print-directory gbx_top_eco-handoff
 else
 	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb yet, so release 1.1's top is not handed off"
+endif
+ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb),)
+	$(MAKE) --no-print-directory gbx_top_lp-handoff
+else
+	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb yet, so release 1.2's top is not handed off"
 endif
 gbx_top-handoff: gbx_port-handoff
 
@@ -176,6 +196,9 @@ gbx_port-handoff gbx_top-handoff: %-handoff: $(BUILD)/%/final.gds $(BUILD)/%/fin
 
 gbx_top_eco-handoff: $(HANDOFF_LAYOUT_gbx_top_eco)/final.gds $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
 	$(call handoff_level,gbx_top_eco,gbx_top,$(HANDOFF_LAYOUT_gbx_top_eco)/final.odb,$(HANDOFF_LAYOUT_gbx_top_eco)/final.v,$(HANDOFF_LAYOUT_gbx_top_eco)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_eco))
+
+gbx_top_lp-handoff: $(HANDOFF_LAYOUT_gbx_top_lp)/final.gds $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
+	$(call handoff_level,gbx_top_lp,gbx_top,$(HANDOFF_LAYOUT_gbx_top_lp)/final.odb,$(HANDOFF_LAYOUT_gbx_top_lp)/final.v,$(HANDOFF_LAYOUT_gbx_top_lp)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_lp))
 
 $(HANDOFF_DIR)/gbx_port/MANIFEST:
 	$(MAKE) --no-print-directory gbx_port-handoff

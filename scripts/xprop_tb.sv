@@ -1,4 +1,4 @@
-// Control outputs known after reset, in four states from an unknown start
+// Control outputs and bank clocks known after reset, in four states from an unknown start
 `timescale 1ns/1ps
 
 module xprop_tb;
@@ -25,6 +25,42 @@ module xprop_tb;
   bit checking = 0;
   int samples = 0;
   int unknown = 0;
+
+  // Macro clock pins in the high phase of core_clk
+  // Behind a bank clock gate the pin is the gate's latch, so it is known only once the gate's
+  // enable was known while the clock was low.
+  wire [15:0] macro_clocks = {
+    dut.\u_core.u_store.u_bank0_lo.u_macro .clk, dut.\u_core.u_store.u_bank0_hi.u_macro .clk,
+    dut.\u_core.u_store.u_bank1_lo.u_macro .clk, dut.\u_core.u_store.u_bank1_hi.u_macro .clk,
+    dut.\u_core.u_store.u_bank2_lo.u_macro .clk, dut.\u_core.u_store.u_bank2_hi.u_macro .clk,
+    dut.\u_core.u_store.u_bank3_lo.u_macro .clk, dut.\u_core.u_store.u_bank3_hi.u_macro .clk,
+    dut.\u_core.u_store.u_bank4_lo.u_macro .clk, dut.\u_core.u_store.u_bank4_hi.u_macro .clk,
+    dut.\u_core.u_store.u_bank5_lo.u_macro .clk, dut.\u_core.u_store.u_bank5_hi.u_macro .clk,
+    dut.\u_core.u_store.u_bank6_lo.u_macro .clk, dut.\u_core.u_store.u_bank6_hi.u_macro .clk,
+    dut.\u_core.u_store.u_bank7_lo.u_macro .clk, dut.\u_core.u_store.u_bank7_hi.u_macro .clk};
+`ifdef BANK_CLOCK_GATES
+  wire [7:0] gate_latches = {
+    dut.\u_core.u_store.u_bank0_gate.u_icg .GCLK, dut.\u_core.u_store.u_bank1_gate.u_icg .GCLK,
+    dut.\u_core.u_store.u_bank2_gate.u_icg .GCLK, dut.\u_core.u_store.u_bank3_gate.u_icg .GCLK,
+    dut.\u_core.u_store.u_bank4_gate.u_icg .GCLK, dut.\u_core.u_store.u_bank5_gate.u_icg .GCLK,
+    dut.\u_core.u_store.u_bank6_gate.u_icg .GCLK, dut.\u_core.u_store.u_bank7_gate.u_icg .GCLK};
+`else
+  wire [7:0] gate_latches = '0;
+`endif
+  int clock_samples = 0;
+
+  always @(posedge core_clk) begin
+    if (checking) begin
+      #0.25;
+      clock_samples++;
+      if ($isunknown({macro_clocks, gate_latches})) begin
+        unknown++;
+        if (unknown <= 10) begin
+          $display("%t: unknown clock at the banks, macros %b, gates %b", $time, macro_clocks, gate_latches);
+        end
+      end
+    end
+  end
 
   always @(negedge core_clk) begin
     if (checking) begin
@@ -74,8 +110,8 @@ module xprop_tb;
     #500;
     checking = 0;
 
-    $display("%0d samples, %0d with an unknown control output", samples, unknown);
-    if (unknown > 0 || samples == 0) begin
+    $display("%0d samples of the control outputs and %0d of the bank clocks, %0d unknown", samples, clock_samples, unknown);
+    if (unknown > 0 || samples == 0 || clock_samples == 0) begin
       $error("control outputs unknown after reset");
       $display("XPROP FAIL");
     end else begin

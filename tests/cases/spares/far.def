@@ -1,0 +1,15 @@
+# As good.def, with one more register about 86 um from the only spare group
+VERSION 5.8 ;
+DESIGN gbx_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 219402 127980 ) ;
+COMPONENTS 7 ;
+- spare0_tie TIELOx1_ASAP7_75t_R + PLACED ( 50000 50000 ) N ;
+- spare0_invx2 INVx2_ASAP7_75t_R + PLACED ( 50500 50000 ) N ;
+- spare0_flop SDFHx1_ASAP7_75t_R + PLACED ( 51000 50000 ) N ;
+- u_core.near_reg SDFHx1_ASAP7_75t_R + PLACED ( 60000 60000 ) N ;
+- u_core.u_store.u_bank0_gate.u_icg ICGx1_ASAP7_75t_R + PLACED ( 150000 100000 ) N ;
+- _1_ NAND2x2_ASAP7_75t_R + PLACED ( 150000 120000 ) N ;
+- u_core.far_reg SDFHx1_ASAP7_75t_R + PLACED ( 120000 100000 ) N ;
+END COMPONENTS
+END DESIGN
