@@ -45,7 +45,7 @@ design_inputs = CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_PORT_NETLIS
 	CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=constraints/gbx_top.$(2).sdc
 
 .PHONY: checks flat-timing clock-report gray-report test-clock-gap slvt-share scan-shift xprop checks-cases \
-	sim-netlists flat-timing-one clock-report-one gray-report-one test-clock-gap-one
+	sim-netlists bank-enable-slack flat-timing-one clock-report-one gray-report-one test-clock-gap-one
 
 checks: flat-timing clock-report gray-report test-clock-gap slvt-share scan-shift xprop
 
@@ -107,6 +107,13 @@ test-clock-gap-one:
 	  $(call verdict,$(LOG),TEST CLOCK GAP)
 	@sed -n '/^partition /,/^$$/p' $(LOG); tail -n 1 $(LOG)
 
+# Setup slack at each bank's macro enable pins, which decides the clock gates' enable
+bank-enable-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call timing_session,bank_enable_slack,func,SS,$(CHECKS_DIR)/bank_enable_slack.SS.log,$(call design_inputs,SS,func) CHECK_CLOCKS=propagated); \
+	  $(call verdict,$(CHECKS_DIR)/bank_enable_slack.SS.log,BANK ENABLE SLACK)
+	@sed -n '/^bank /,/^BANK/p' $(CHECKS_DIR)/bank_enable_slack.SS.log
+
 slvt-share:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/slvt_share.py --level gbx_port $(call netlist,gbx_port) 4 --level gbx_top $(call netlist,$(CHECK_TOP)) 1 \
@@ -134,7 +141,9 @@ sim-netlists: $(CHECKS_DIR)/cells/seq_delayed.v
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SIM_TOP) > $(SIM_DIR)/gbx_top.v
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SIM_PORT) > $(SIM_DIR)/gbx_port.v
 
-poppy_run = poppy sim --timescale 1ns/1ps --threads $(THREADS) --top $(1) -I scripts -I $(SIM_DIR) scripts/$(1).sv \
+# A top with bank clock gates has their latches checked as well
+SIM_DEFINES = $(if $(filter gbx_top_lp,$(CHECK_TOP)),-DBANK_CLOCK_GATES)
+poppy_run = poppy sim --timescale 1ns/1ps --threads $(THREADS) --top $(1) $(SIM_DEFINES) -I scripts -I $(SIM_DIR) scripts/$(1).sv \
 	$(SIM_DIR)/gbx_top.v $(SIM_DIR)/gbx_port.v $(foreach file,$(SIM_CELL_FILES),-v $(file)) -nospecify
 
 scan-shift: sim-netlists

@@ -28,6 +28,19 @@ EQUIV_CONSTANTS_gbx_top_eco = scan_en test_mode
 EQUIV_HINTS_gbx_top_eco ?= $(BUILD)/gbx_top_eco/stages
 EQUIV_BUDGET_S_gbx_top_eco = 900
 
+# Release 1.2 top, final netlist against its patched sources, as release 1.1's. The spare
+# cells drive nothing and stand outside every compared cone.
+EQUIV_TOP_gbx_top_lp = gbx_top
+EQUIV_INPUT_gbx_top_lp ?= $(BUILD)/gbx_top_lp/final.v
+EQUIV_RTL_gbx_top_lp ?= $(LP_RTL_FILES)
+EQUIV_LIBERTY_gbx_top_lp = $(EQUIV_LIBERTY_gbx_top_eco)
+EQUIV_LEFS_gbx_top_lp = $(LEFS_gbx_top)
+EQUIV_CLOCKS_gbx_top_lp = $(EQUIV_CLOCKS_gbx_top_eco)
+EQUIV_RESETS_gbx_top_lp = $(EQUIV_RESETS_gbx_top_eco)
+EQUIV_CONSTANTS_gbx_top_lp = $(EQUIV_CONSTANTS_gbx_top_eco)
+EQUIV_HINTS_gbx_top_lp ?= $(BUILD)/gbx_top_lp/stages
+EQUIV_BUDGET_S_gbx_top_lp = 900
+
 # Defaults for a level that sets none of its own
 equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
 equiv_input = $(or $(EQUIV_INPUT_$(1)),$(call ORFS_RESULTS,$(1))/3_place.odb)
@@ -89,3 +102,4 @@ endef
 
 $(eval $(call equiv_rules,gbx_port))
 $(eval $(call equiv_rules,gbx_top_eco))
+$(eval $(call equiv_rules,gbx_top_lp))
