@@ -50,10 +50,28 @@ if {$parasitics eq "spef"} {
     read_spef -path $partition [require_file [setting CHECK_PORT_SPEF]]
   }
   # A netlist newer than its extraction leaves drivers without parasitics, and those would be
-  # timed as ideal wires
-  with_output_to_variable annotation {report_parasitic_annotation}
-  puts $annotation
-  if {[regexp {Found (\d+) (?:partially )?unannotated drivers} $annotation -> count] && $count > 0} {
+  # timed as ideal wires. Outputs that drive nothing, such as those of spare cells, have no
+  # wire and are skipped.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set open 0
+  set uncovered {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL} || ([llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]])} {
+        incr open
+        continue
+      }
+    }
+    lappend uncovered $name
+  }
+  puts "parasitics: [llength $uncovered] drivers not annotated, $open open outputs skipped"
+  if {[llength $uncovered]} {
+    puts "not annotated: [lrange $uncovered 0 9]"
     error "parasitics do not cover the netlist"
   }
 } elseif {$parasitics ne "none"} {

@@ -45,7 +45,8 @@ if {![llength $partitions]} {
 # Parasitics
 # The partition is a view here, so the top's extraction ends at its pins, where the arrivals
 # are taken. A driver left without parasitics would be timed as an ideal wire. The partition
-# outputs that the top leaves open have no wire and so no parasitics, and they are skipped.
+# outputs that the top leaves open, and the outputs of spare cells, have no wire and so no
+# parasitics, and they are skipped.
 if {$parasitics eq "spef"} {
   read_spef [require_file [setting CHECK_TOP_SPEF]]
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -56,16 +57,16 @@ if {$parasitics eq "spef"} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && [get_property [get_cells -of_objects $pin] ref_name] eq "gbx_port"} {
-      set net [get_nets -of_objects $pin]
-      if {[llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL} || ([llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]])} {
         incr open
         continue
       }
     }
     lappend uncovered $name
   }
-  puts "parasitics: [llength $uncovered] drivers not annotated, $open open partition outputs skipped"
+  puts "parasitics: [llength $uncovered] drivers not annotated, $open open outputs skipped"
   if {[llength $uncovered]} {
     puts "not annotated: [lrange $uncovered 0 9]"
     error "parasitics do not cover the netlist"

@@ -1,9 +1,12 @@
 # Bank clock gates on the built tree, then the top's repair
 
-# Each gate's clock pin goes on the ungated tree net whose arrival, plus the delay through
-# the gate and its buffer, brings the macro pins closest to the mean clock arrival of the
-# registers around the bank at the slow corner. The delay through a gate is measured with
-# the gate first on its nearest tree net.
+# Each gate's clock pin goes on the ungated tree net that brings the macro pins closest to the
+# mean clock arrival of the registers around the bank at the slow corner. The delay through a
+# gate and its buffer is measured with the gate on the nearest net, the nets are ranked by
+# their own arrival plus that delay, and the best four are tried with the gate's wire. Each
+# net takes one gate at most: left free to choose, seven gates took one trunk net, whose load
+# made the macros up to 44 ps late and slowed every register below it. On the nets one stage
+# above the leaves alone, or on any net within 40 um, four banks were up to 50 ps late.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -73,7 +76,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 set reach [expr {40 * $dbu}]
-set tap_reach [expr {60 * $dbu}]
+set tap_reach [expr {80 * $dbu}]
+set taken {}
 foreach {iterm root_name} $::bank_gate_clock_pins {
   set gate [$iterm getInst]
   lassign [$gate getLocation] gx gy
@@ -100,13 +104,13 @@ foreach {iterm root_name} $::bank_gate_clock_pins {
     utl::error FLW 1209 "[llength $near] registers within 40 um of [$gate getName]"
   }
 
-  # Candidates: ungated tree nets within 60 um
+  # Candidates: free tree nets within 80 um
   set root [$block findNet $root_name]
   set candidates {}
   set nearest ""
   foreach net [tree_nets $root] {
     set distance [net_distance $net $gx $gy]
-    if {$distance ne "" && $distance <= $tap_reach && [bank_driver $net] ne ""} {
+    if {$distance ne "" && $distance <= $tap_reach && [bank_driver $net] ne "" && [$net getName] ni $taken} {
       lappend candidates $net
       if {$nearest eq "" || $distance < $nearest_distance} {
         set nearest $net
@@ -115,7 +119,7 @@ foreach {iterm root_name} $::bank_gate_clock_pins {
     }
   }
   if {$nearest eq ""} {
-    utl::error FLW 1210 "no tree net within 60 um of [$gate getName]"
+    utl::error FLW 1210 "no free tree net within 80 um of [$gate getName]"
   }
 
   $iterm connect $nearest
@@ -123,11 +127,19 @@ foreach {iterm root_name} $::bank_gate_clock_pins {
   set target [expr {[tcl::mathop::+ {*}[lmap pin $near {bank_arrival $pin}]] / [llength $near]}]
   set through [expr {[bank_arrival $macro_pin] - [bank_arrival [$gate getName]/CLK]}]
 
-  set best ""
+  set ranked {}
   foreach net $candidates {
     set driver [bank_driver $net]
     set output [lindex [lmap i [$driver getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
-    set error [expr {abs([bank_arrival [$driver getName]/[[$output getMTerm] getName]] + $through - $target)}]
+    lappend ranked [list [expr {abs([bank_arrival [$driver getName]/[[$output getMTerm] getName]] + $through - $target)}] $net]
+  }
+  set best ""
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+    set net [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([bank_arrival $macro_pin] - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best $net
       set best_error $error
@@ -135,9 +147,31 @@ foreach {iterm root_name} $::bank_gate_clock_pins {
   }
   $iterm disconnect
   $iterm connect $best
+  lappend taken [$best getName]
   estimate_parasitics -placement
   utl::info FLW 1212 [format "%s on %s: macro pins at %.1f against %.1f for %d registers, %.1f through the gate" \
     [$gate getName] [$best getName] [bank_arrival $macro_pin] $target [llength $near] $through]
 }
+
+# Rx clock muxes in SLVT
+# In shift the test clock reaches each rx mux from the root buffer already, and on sign-off's
+# extraction the rx pins of u_port2 and u_port3 still came 44 ps after their core pins at SS,
+# over the partition's 40 ps. The muxes' SLVT twins, of the same footprint, take that time off
+# the rx side alone.
+foreach inst [$block getInsts] {
+  if {![string match u_rx_clk_mux*.u_clock_select [$inst getName]]} {
+    continue
+  }
+  set fast [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _SL]]
+  if {$fast == "NULL"} {
+    utl::error FLW 1213 "no SLVT twin of [[$inst getMaster] getName]"
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $fast
+  $inst setDoNotTouch $held
+  utl::info FLW 1214 "[$inst getName] is now [$fast getName]"
+}
+estimate_parasitics -placement
 
 source $::env(COMMON_DIR)/post_cts.tcl
