@@ -90,3 +90,6 @@ lp-checks-cases:
 	  SIM_TOP=$(BUILD)/checks/cases/lp_gate_enable_unknown.v > $(BUILD)/checks/cases/lp_xprop.log 2>&1
 	grep -q '^XPROP FAIL' $(BUILD)/checks/cases/lp_xprop/xprop.log
 	grep -q 'unknown clock at the banks' $(BUILD)/checks/cases/lp_xprop/xprop.log
+
+# Release 1.2's testbench and the bad cases of its bank clock check
+include tools/lp_bench.mk

@@ -34,6 +34,11 @@ step eco-bench bash -c 'make eco-src && signoff run signoff/gbx_top_eco.toml --o
 step eco-unit-bench make alarm-bench
 step eco-cases make release-layouts-cases frozen-list-cases
 
+# Release 1.2's patched copy: its lock, design and testbench, and the bank clock check's bad inputs
+step lp-bench bash -c 'make lp-src && signoff run signoff/gbx_top_lp.toml --only lock,design,bench --out "$0" -j 4' "$logs/lp-bench"
+step lp-bench-cases make lp-bench-cases
+step power-groups-cases make power-groups-cases
+
 # Partition through global placement, with its own checks
 step floorplan-cases make check-cases
 step port-place make gbx_port-place
@@ -44,6 +49,8 @@ step port-equivalence make gbx_port-equivalence
 step port-early signoff run signoff/gbx_port.toml --early build/gbx_port/placed.def --out "$logs/port-early" -j 4
 step top-synth make build/gbx_top/synth.v
 step top-early signoff run signoff/gbx_top.toml --early build/gbx_top/synth.v --out "$logs/top-early" -j 4
+step lp-synth make gbx_top_lp-synth
+step lp-early signoff run signoff/gbx_top_lp.toml --early build/gbx_top_lp/synth.v --out "$logs/lp-early" -j 4
 
 echo "$passed passed, $failed failed" | tee "$logs/summary"
 [ "$failed" -eq 0 ]

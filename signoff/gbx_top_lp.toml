@@ -23,7 +23,7 @@ sdc = ["constraints/gbx_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/models/fakeram7_256x34.sv"]
+model = ["build/gbx_top_lp/src/tb/models/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "gbx_port"
