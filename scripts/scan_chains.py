@@ -50,8 +50,20 @@ def read_module(path, name):
     return instances, sinks
 
 
+def tied_nets(instances):
+    return {pins[pin] for master, pins in instances.values() if master.startswith(("TIELO", "TIEHI"))
+            for pin in ("L", "H") if pin in pins}
+
+
 def scan_flops(instances):
     return sum(1 for master, _ in instances.values() if master.startswith("SDF"))
+
+
+def held_flops(instances):
+    """Scan flops whose scan enable is tied, such as spare cells, which no chain may hold."""
+    tied = tied_nets(instances)
+    return sorted(name for name, (master, pins) in instances.items()
+                  if master.startswith("SDF") and pins.get("SE") in tied)
 
 
 def next_stage(instances, sinks, net, end):
@@ -130,10 +142,14 @@ def main():
         return 1
 
     partitions = sum(1 for master, _ in top_instances.values() if master == "gbx_port")
-    flops = scan_flops(top_instances) + partitions * scan_flops(port_instances)
+    held = held_flops(top_instances)
+    flops = scan_flops(top_instances) - len(held) + partitions * scan_flops(port_instances)
     chained = sum(length for length, _ in chains)
     for k, (length, inversions) in enumerate(chains):
         print("chain %2d: %4d flops, %s" % (k, length, "inverts" if inversions % 2 else "keeps polarity"))
+    if held:
+        print("scan flops with a tied scan enable, held out of the chains: %d (%s)" %
+              (len(held), ", ".join(held[:4]) + (" and more" if len(held) > 4 else "")))
     print("scan flops: %d, in chains: %d" % (flops, chained))
     if flops != chained:
         print("FAIL %d scan flops are in no chain" % (flops - chained))
