@@ -12,8 +12,10 @@ export BANK_GATE_PATTERN = u_core.u_store.u_bank*_gate.u_icg
 export BANK_GATE_BUFFER  = BUFx12f_ASAP7_75t_L
 
 # Spares
-# Groups of gates and a flop, so that every top register has one within SPARE_RADIUS um
-export SPARE_RADIUS = 28
+# Groups of gates and a flop, so that every top register has one within SPARE_RADIUS um at
+# global placement. With 28 and 24 um, seven and five registers ended 30 to 33 um from a
+# group once the layout was legalized and repaired.
+export SPARE_RADIUS = 20
 export SPARE_SHIFT  = 10
 export SPARE_GATES  = INVx2_ASAP7_75t_R NAND2x2_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R \
   OA22x2_ASAP7_75t_R BUFx2_ASAP7_75t_R
