@@ -4,8 +4,9 @@ Verbena-GBX design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and saw only
 the requirements and the plan. Each fault below was shown with a failing case, and the plan
-was changed to the fix given. Rows R1 to R11 come from the first review and rows S1 to S3
-from a second review of the corrected plan. Runs are named as planned for the testbench.
+was changed to the fix given. Rows R1 to R11 come from the first review, rows S1 to S3
+from a second review of the corrected plan, and rows R12 to R16 from the review of release
+1.2's plan (bank clock gates and spare cells). Runs are named as planned for the testbench.
 
 .. csv-table::
    :header: "Id", "Failing case", "Severity", "Fix", "Covered by"
@@ -82,3 +83,36 @@ from a second review of the corrected plan. Runs are named as planned for the te
    stat_req only after it sees the synchronized acknowledge low. The 256-cycle limit starts at
    the access's arrival, covers that wait and ends with apb_pslverr.", "clock_stop, and the
    gate-level runs from all-ones starts."
+   "R12", "One ICGx1 driving the two macro clock pins of a bank (about 52 fF against its
+   46 fF limit) gives an output slew of 400 ps at TT and 650 ps at SS against the 60 ps
+   allowed at a clock pin, and about 320 ps from clock to output at SS.", "serious", "Each
+   gate drives one BUFx12f clock buffer for the two pins, and both stand between the bank's
+   macros. The enable's budget is restated on a gate lead of about 110 ps at SS.", "Sign-off's
+   electrical and clocks groups on gbx_top_lp; run 024 gives each gate's load (2.3 to 2.5 fF),
+   output slew and lead at SS (make -f tools/checks.mk bank-enable-slack)."
+   "R13", "The bench's SRAM model flips its phase on every edge of its own clock. With the
+   gate, a bank read at t = 0, not clocked at t = 1 and read again at t = 2 sees two reads in
+   one phase, and every run with traffic ends in BENCH FAIL.", "serious", "Release 1.2's
+   testbench patch takes the model's phase from a core-cycle count that the bench steps on
+   every core_clk edge, and adds a check that each macro is clocked in exactly the cycles
+   with ce high. Nothing else in the bench changes.", "The released bench failed all twelve
+   runs on the gated RTL; all twelve pass with the patch, on the RTL and the netlists
+   (sign-off bench and gatesim). make lp-bench-cases: the check fails on a copy with every
+   enable held high and on one whose bank 5 enable misses its reads."
+   "R14", "The enable is a write-stage endpoint whose requirement is about 130 ps earlier than
+   the macros' ce pin. With ce slack near the released worst of +59 ps, the enable would end
+   near -70 ps.", "serious", "The enable is the ce net only where release 1.1's ce slack at
+   SS exceeds 130 ps with margin, otherwise a registered enable computed a cycle early.
+   Release 1.1's ce slack was +224.5 ps or more on every bank, so the ce net serves.", "make
+   -f tools/checks.mk bank-enable-slack on release 1.1's sign-off extraction before the
+   choice (run 024), sign-off's gating check at SS and FF on gbx_top_lp, and the enable
+   slack of each gate at SS in run 024."
+   "R15", "The frozen outline with the patched top, the gates and their buffers starts above
+   53%.", "minor", "The start is stated: about 53.3%, inside the floorplan check's one-point
+   tolerance. Spares come after global placement.", "make gbx_top_lp-check (53.3% at the
+   floorplan); run 024 gives the placed utilization."
+   "R16", "A spare flop with its clock pin tied is an unclocked register, and sign-off's
+   constrained check requires a clean check_setup.", "minor", "Spare flops have their clock
+   pins on core_clk leaves and their data, scan input and scan enable tied low. Spare gates
+   have tied inputs and are held from repair.", "Sign-off's constrained and clocks groups on
+   gbx_top_lp; make gbx_top_lp-spares; the integration notes list the spares."

@@ -70,6 +70,9 @@ Clock (top / partition)     Period              Source                 Clocks
 The rx clocks are asynchronous to each other and to ``core_clk``, and ``apb_clk`` is
 asynchronous to all of them.
 
+In release 1.2 the SRAMs take ``core_clk`` through one clock gate a bank (section Block
+store), and the spare flops of its layout are ``core_clk`` sinks with tied inputs.
+
 Each clock root has a clock mux (wrapper ``clock_mux``) at the top beside its port, which
 selects ``test_clk`` when ``test_mode`` is 1. In ``shift`` a partition sees ``test_clk`` on
 both of its clock ports. Its constraints name the clock at ``core_clk`` ``test_clk`` and the
@@ -1073,6 +1076,40 @@ Two weaknesses stay. The top-level check of the clearing cycle covers only port 
 bit, so the alignment and parity cases rest on the unit bench, which sign-off does not count.
 And that check calibrates the cycle with ``CTRL`` writes, so it relies on a fall in the cycle
 of the disabling write still counting, which the interface states and the unit bench checks.
+
+Bank clock gates (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's testbench is release 1.1's with ``lp/tb.patch`` applied, and only the SRAM model
+and the bench's clock process change. The bench steps a count of core cycles just before
+each rising edge of the core clock root (``core_clk``, or ``test_clk`` in test mode). A macro
+clock edge belongs to the count that it finds, so an edge that comes delta cycles or gate
+delays after the core edge still falls in its own cycle, and the model's read and write
+phase is that count's parity. The model samples ``ce_in`` after the delay that it measures
+between the core edge and its own clock edge, which is zero at RTL.
+
+Each macro then checks that its clock has an edge in exactly the core cycles in which its
+``ce_in`` is high. An edge with ``ce_in`` low, a cycle with ``ce_in`` high and no edge, and two
+edges in one cycle are clock gate violations, and end the run with BENCH FAIL. The check
+starts with the pin checks and is off in test mode (entered by ``apb_reset``), where every
+gate passes the clock.
+
+The twelve runs must pass on ``gbx_top_lp`` with release 1.1's figures, at RTL and on the
+netlists. In the workload run the macros see 1,747,778 clock edges against 2,596,544 when
+clocked every cycle (67%). The check was seen to fail on three bad inputs: release 1.1's RTL
+(every run, an edge with ``ce_in`` low), a copy with every gate enable held high (857,142
+violations in ``traffic``) and a copy whose bank 5 enable takes only the write part of
+``ce`` (13,526 violations). The last two are ``tests/cases/lp`` and run in CI (``make
+lp-bench-cases``). The released bench, in turn, failed all twelve runs on the gated RTL with
+reads or writes in both phases.
+
+Sign-off's default draw of mutants on release 1.2 catches 30 of 30 and 18 of 20 in control
+logic, with release 1.0's two argued survivors. One mutant of the draw lands on the gates
+(bank 1's gated clock stuck at 1), and the calendar run catches it through the new check.
+Two more seeds were drawn: seed 3 put bank 6's gated clock at 0, which was caught, and left a
+survivor that holds ``test_mode`` at 1 on the core clock mux, unseen because ``test_clk`` is
+low in functional runs. Seed 2 scored 25 of 30 with every survivor outside the store. No
+draw reached a gate's enable or test enable, which the bad cases above stand in for.
 
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~
