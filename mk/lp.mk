@@ -93,3 +93,10 @@ lp-checks-cases:
 
 # Release 1.2's testbench and the bad cases of its bank clock check
 include tools/lp_bench.mk
+
+# The run record's picture: macros, spare groups in red, bank clock gates and buffers in green
+.PHONY: $(LP_LEVEL)-doc-changes
+$(LP_LEVEL)-doc-changes:
+	$(PICTURE_PYTHON) scripts/eco_picture.py $(LP_DIR)/final.def \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LEFS_gbx_top))) --mark '^spare[0-9]+_' \
+	  --green '^(u_core\.u_store\.u_bank[0-9]_gate|bank[0-9]_clock_buffer)' --out doc/images/$(LP_LEVEL)_changes.png

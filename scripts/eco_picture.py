@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a functional ECO: the die, its macros, and the cells that the ECO added."""
+"""Picture of a changed top: the die, its macros, and the cells that a change added or that a
+pattern names (drawn red), with some flops or cells drawn green."""
 
 import argparse
 import re
@@ -26,11 +27,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--start", required=True, help="DEF before the ECO, whose cells are not drawn")
-    parser.add_argument("--flops", required=True, help="name prefix of the added flops")
+    parser.add_argument("--start", help="DEF before the ECO, whose cells are not drawn")
+    parser.add_argument("--flops", help="name prefix of the added flops, drawn green")
+    parser.add_argument("--mark", help="pattern of the cell names drawn red, in place of --start")
+    parser.add_argument("--green", help="pattern of the cell names drawn green, in place of --flops")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
+    if bool(args.start) == bool(args.mark) or bool(args.flops) == bool(args.green):
+        parser.error("give --start or --mark, and --flops or --green")
 
     sizes = lef_sizes(args.lef)
     text = open(args.def_file).read()
@@ -39,9 +44,11 @@ def main():
     pattern = re.compile(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|LOCKED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    start_text = open(args.start).read()
-    start_components = start_text[start_text.index("\nCOMPONENTS"):start_text.index("END COMPONENTS")]
-    released = {name for name, *_ in pattern.findall(start_components)}
+    released = set()
+    if args.start:
+        start_text = open(args.start).read()
+        start_components = start_text[start_text.index("\nCOMPONENTS"):start_text.index("END COMPONENTS")]
+        released = {name for name, *_ in pattern.findall(start_components)}
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
@@ -52,11 +59,12 @@ def main():
     for name, master, x, y, orient in pattern.findall(components):
         if master.startswith(("fakeram", "gbx_port")):
             kind = "macro"
-        elif name.replace("\\", "").startswith(args.flops):
+        elif (args.flops and name.replace("\\", "").startswith(args.flops)) or \
+                (args.green and re.search(args.green, name.replace("\\", ""))):
             kind = "flop"
         elif master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
-        elif name not in released:
+        elif (args.start and name not in released) or (args.mark and re.search(args.mark, name)):
             kind = "cell"
         else:
             continue
