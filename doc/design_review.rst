@@ -105,8 +105,9 @@ from a second review of the corrected plan, and rows R12 to R16 from the review 
    SS exceeds 130 ps with margin, otherwise a registered enable computed a cycle early.
    Release 1.1's ce slack was +224.5 ps or more on every bank, so the ce net serves.", "make
    -f tools/checks.mk bank-enable-slack on release 1.1's sign-off extraction before the
-   choice (run 024), sign-off's gating check at SS and FF on gbx_top_lp, and the enable
-   slack of each gate at SS in run 024."
+   choice (run 024), sign-off's setup and hold at SS, TT and FF on gbx_top_lp, which time
+   each gate's enable by the cell's own arcs, and the enable slack of each gate at SS in run
+   024."
    "R15", "The frozen outline with the patched top, the gates and their buffers starts above
    53%.", "minor", "The start is stated: about 53.3%, inside the floorplan check's one-point
    tolerance. Spares come after global placement.", "make gbx_top_lp-check (53.3% at the
