@@ -53,13 +53,49 @@ same limits as release 1.0's. In the clean rebuild of commit fc45370 (run 023) i
 SIGNOFF PASS in both modes and at SS, TT and FF and in the release run, with every own check
 passing on its layout, and its figures below name that run.
 
+Release 1.2
+===========
+
+Release 1.2 clocks each bank of the store's sixteen SRAMs through a clock gate of its own,
+open in exactly the cycles in which the bank is accessed, and carries spare cells for later
+metal-only changes. Its function and registers are release 1.1's, ``ALARM`` included, cycle
+for cycle at the ports. Unlike release 1.1 its top was placed and routed again from the
+floorplan on, so every cell of the top may stand elsewhere, but the macro itself is
+interchangeable with release 1.1's:
+
+* The ports, pin shapes, pin order, outline, keep-out and power pins are release 1.0's (the
+  frozen check of ``signoff/gbx_top_lp.toml`` against release 1.0's final top), and the LEF
+  written from the new database is the same abstract.
+* The four partitions are release 1.0's own, instance and views alike, and the top reads the
+  same partition folder (``build/handoff/gbx_port/``).
+* Each gate (``u_core.u_store.u_bankB_gate.u_icg``) drives one ``BUFx12f`` clock buffer
+  (``bankB_clock_buffer``) for the bank's two macro clock pins, and both stand in the channel
+  between the bank's macros. In ``shift`` every gate is held open by ``test_mode``.
+* 55 spare groups of ``INVx2``, ``NAND2x2``, ``NOR2x1``, ``AO22x1``, ``OA22x2``, ``BUFx2`` and
+  one ``SDFHx1``, 440 cells with their ``TIELOx1``, lie in the channels, the port strip and the
+  gaps between the partitions, so that every register of the top's own logic has a group
+  within 22.4 um. Every input is tied low, and the gates are dont_touch. The spare flops are
+  on ``core_clk`` leaves and in no scan chain. Their places are in ``build/gbx_top_lp/spares.log``
+  (``make gbx_top_lp-spares``). A metal-only change connects them by the router alone.
+* Scan: the same 25 chains. Chains 17 to 22 hold 745 flops each (release 1.1: 750 in chain
+  17 and 744 in chains 18 to 22), since the chains were stitched again on the new placement.
+  The other chains keep their lengths.
+* Power on the workload falls from 91.2 to 77.7 mW (run 024), an estimate that rests on the
+  SRAMs' typical view: their clock pins take 29.0 mW against 43.0 mW.
+
+The chip replaces the top's GDS, LEF, netlist, Liberty views and SPEF with those of
+``build/handoff/gbx_top_lp/`` (``make gbx_top_lp-handoff``). The cell keeps the name
+``gbx_top``. Release 1.2 is signed off in its own configuration, ``signoff/gbx_top_lp.toml``,
+on the top's limits with one more goal, at most 84 mW on the workload, and its figures name
+run 024.
+
 Hand-off views
 ==============
 
 ``make handoff`` gathers the views of each level into ``build/handoff/LEVEL/``: release 1.0's
-partition and top, and release 1.1's top in ``build/handoff/gbx_top_eco/``. ``make
-gbx_port-handoff``, ``make gbx_top-handoff`` or ``make gbx_top_eco-handoff`` does it for one
-level. The target rebuilds no layout. Every view is written from the level's final database,
+partition and top, release 1.1's top in ``build/handoff/gbx_top_eco/`` and release 1.2's in
+``build/handoff/gbx_top_lp/``. ``make gbx_port-handoff``, ``make gbx_top-handoff``, ``make
+gbx_top_eco-handoff`` or ``make gbx_top_lp-handoff`` does it for one level. The target rebuilds no layout. Every view is written from the level's final database,
 which at release 1.0's top is the one after its timing ECO stage, and at release 1.1's top
 the one after the functional ECO.
 

@@ -58,6 +58,10 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 022-frozen-outline-and-sign-off     gbx_top   sign-off      +91.0        0         +9.9       n/r             0    4839
 023-alarm-functional-eco            gbx_top   ECO (12)      +38.9        0         +10.3      n/r             0    n/r
 023-alarm-functional-eco            gbx_top   sign-off 1.1  +58.7        0         +9.9       n/r             0    4863
+024-bank-clock-gates                gbx_top   global route  -8.6         n/r       n/r        152% (13)       n/a  n/r
+024-bank-clock-gates                gbx_top   global route  +93.0        n/r       +10.4      n/r             n/a  n/r
+024-bank-clock-gates                gbx_top   ECO           +119.6       0         +10.6      n/r             0    n/r
+024-bank-clock-gates                gbx_top   sign-off 1.2  +129.4       0         +10.1      n/r             0    5048
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -95,5 +99,10 @@ last of the ECO variants that run 022 compares.
 (12) Release 1.1's functional ECO stage on release 1.0's final top, its own figures after
 routing on the router's extraction.
 
+(13) Release 1.2's top with the spare groups on the registers themselves: the peak demand
+of global routing, near (4.6, 30.8) um in the port strip. The next row has them moved to the
+emptiest spot nearby and 20 um of cover.
+
 The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
-(``signoff/gbx_top_eco.toml``).
+(``signoff/gbx_top_eco.toml``), and the row marked sign-off 1.2 release 1.2's
+(``signoff/gbx_top_lp.toml``).
