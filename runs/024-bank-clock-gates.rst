@@ -11,8 +11,8 @@ and ``lp/tb.patch``, applied by make after release 1.1's patches to a copy in
 settings and scripts and adds hooks for the gates and the spares. Sign-off's configuration
 is ``signoff/gbx_top_lp.toml`` on the locked limits with the power goal of 84 mW.
 
-Figures below are from the dev build at commit e85ed24 and later; the clean rebuild at the end
-names the commit that was signed off and gave the same figures.
+Figures below are from the clean rebuild of commit 07ef13b described at the end, which gave
+the same layouts and figures as the working build.
 
 Power before the change
 -----------------------
@@ -205,3 +205,23 @@ the bank enable report.
 ::
 
    SIGNOFF PASS gbx_top_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Clean rebuild
+-------------
+
+``make signoff`` in a clean clone of commit 07ef13b with an empty HOME, 8 threads, took 62
+minutes. It gave SIGNOFF PASS for ``gbx_port`` (27 passed), ``gbx_top`` (29) and
+``gbx_top_eco`` (30); release 1.0's layouts matched ``runs/release-1.0.sha256`` and release
+1.1's ``runs/release-1.1.sha256`` (RELEASE LAYOUTS PASS twice); the frozen list, the
+equivalence of release 1.1's netlist and the register file bench passed; and every own check
+passed on both released tops. It then built ``gbx_top_lp`` from the floorplan, ran its timing
+ECO (101 hold buffers, 387 nets rerouted) and gave SIGNOFF PASS for ``gbx_top_lp`` (30
+passed), with every own check, the spares, the bad cases of the four-state and spare checks,
+the equivalence of the final netlist with the patched RTL (EQUIVALENT) and the bench's bad
+cases passing. Its final DEF and netlist were byte for byte those of the working build, and
+its sign-off figures equal. ``signoff run signoff/gbx_top_lp.toml --release`` on the same
+layout gave SIGNOFF PASS, 31 passed, with the record matched in 17 of 17 figures. ``make handoff`` then wrote the views of all four levels with
+HANDOFF VIEWS PASS each; release 1.2's LEF is byte for byte release 1.0's top's, and its
+read-back found the functional constraints at +131.3 ps setup and +35.2 ps hold. CI (``bash
+.ci/run``, empty HOME) gave 19 passed, 0 failed in 16 minutes on the same commit, beside the
+rebuild.

@@ -2,7 +2,7 @@ Sign-off excerpts
 =================
 
 The check lines of the release runs of both levels of release 1.0 (``signoff run --release``,
-run 022) and of release 1.1's top (run 023), with the notes left out. Both ran in a clean clone of commit d96fe07 on the layouts of its ``make
+run 022), of release 1.1's top (run 023) and of release 1.2's top (run 024), with the notes left out. Both ran in a clean clone of commit d96fe07 on the layouts of its ``make
 signoff``, which the rebuild at commit af06655 repeated unchanged, each with its own output folder (shown here as build/signoff/LEVEL); the partition
 with ``-j 4``, the top with ``-j 8``.
 
@@ -150,3 +150,47 @@ The frozen group's items on the same layout, from ``--only frozen -v``:
            pass listed: 0 frozen.except names that match no change
            note: placement: frozen.except allows 215 changes
            note: clock_tree: frozen.except allows 6 changes
+
+Release 1.2
+-----------
+
+Release 1.2's top (run 024), ``signoff run signoff/gbx_top_lp.toml --release -j 8`` in a clean
+clone of commit 07ef13b after ``make signoff``:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 25 s
+   PASS  grid         7 of 7 items passed, 30 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    6 of 6 items passed, 61 s
+   PASS  frozen       4 of 4 items passed, 101 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  macros       11 of 11 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  parasitics   3 of 3 items passed, 164 s
+   PASS  electrical   13 of 13 items passed, 165 s
+   PASS  slack        39 of 39 items passed, 171 s
+   PASS  corners      11 of 11 items passed, 174 s
+   PASS  crossings    8 of 8 items passed, 176 s
+   PASS  coverage     3 of 3 items passed, 220 s
+   PASS  lvs          7 of 7 items passed, 274 s
+   PASS  routing      5 of 5 items passed, 310 s
+   PASS  bench        21 of 21 items passed, 476 s
+   PASS  clocks       13 of 13 items passed, 510 s
+   PASS  constrained  19 of 19 items passed, 510 s
+   PASS  exceptions   3 of 3 items passed, 510 s
+   PASS  sdc          28 of 28 items passed, 511 s
+   PASS  power        8 of 8 items passed, 568 s
+   PASS  rtl          7 of 7 items passed, 607 s
+   PASS  ir           2 of 2 items passed, 610 s
+   PASS  gatesim      24 of 24 items passed, 815 s
+   PASS  drc          3 of 3 items passed, 940 s
+   PASS  mutants      2 of 2 items passed, 1048 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gbx_top_lp: 31 passed; not applicable: antenna, rebuilt, faults

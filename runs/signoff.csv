@@ -43,3 +43,18 @@ gbx_top_eco,setup_slack_ns,0.058695
 gbx_top_eco,synth_cells,23236
 gbx_top_eco,timed_endpoints,27585
 gbx_top_eco,wire_length_um,428992
+gbx_top_lp,bench_blocks_per_kcycle,3125
+gbx_top_lp,bench_cycles,162398
+gbx_top_lp,cell_area_um2,5048.31
+gbx_top_lp,core_area_um2,27960.6
+gbx_top_lp,die_area_um2,28079.1
+gbx_top_lp,excepted_endpoints,204
+gbx_top_lp,exceptions,12
+gbx_top_lp,hold_slack_ns,0.010132
+gbx_top_lp,max_delays_ns,0.8
+gbx_top_lp,period_ns,1
+gbx_top_lp,power_mw,77.7418
+gbx_top_lp,setup_slack_ns,0.129422
+gbx_top_lp,synth_cells,23256
+gbx_top_lp,timed_endpoints,27601
+gbx_top_lp,wire_length_um,451312

@@ -17,7 +17,28 @@ layouts are in [doc/images/gbx_top.png](doc/images/gbx_top.png) and
 [doc/images/gbx_port.png](doc/images/gbx_port.png). The pictures are made by `make
 gbx_top-floorplan-image gbx_top-doc-image gbx_port-doc-image`.
 
-**Release 1.1, signed off.** Release 1.1 adds the sticky register `ALARM` (0x018: lock
+**Release 1.2, signed off.** Release 1.2 (`gbx_top_lp`) clocks each bank of the SRAM store
+through a clock gate of its own, open in exactly the cycles in which the bank is accessed,
+and carries 55 groups of spare cells for later metal-only changes. Its function and registers
+are release 1.1's, `ALARM` included, and it takes release 1.1's place unchanged: the same
+ports, pins, pin order, outline, keep-out and power pins and the same partition and views.
+The top was built again from the floorplan on with the released scripts and its level's own
+hooks (`flow/gbx_top_lp`). The changes are the patches in `lp/`, applied after release 1.1's,
+and the top has its own sign-off configuration, `signoff/gbx_top_lp.toml`, on the top's
+limits with a workload power goal of at most 84 mW. Power falls from 91.2 to 77.7 mW, an
+estimate on the SRAMs' typical view, since the macro clock pins take 29.0 mW in place of
+43.0 mW. Release 1.2 is commit 07ef13b for its flow, patches and scripts; later commits add
+pictures and documents. `make signoff` in a clean clone of commit 07ef13b (62 minutes on 8
+threads) rebuilt and signed off releases 1.0 and 1.1 as before, with both releases' layouts
+byte for byte as recorded, then built `gbx_top_lp` again from the floorplan and gave SIGNOFF
+PASS for it in both modes and at SS, TT and FF with the power and die goals, every one of
+the project's own checks passing on its layout, its final netlist proved equal to the patched
+RTL and the bench's bad cases failing as they must. `signoff run --release` then gave SIGNOFF PASS for `gbx_top_lp` (31
+passed) on the same layout, and `make handoff` wrote its views beside releases 1.0's and
+1.1's, its LEF byte for byte release 1.0's top's. The record is [run 024](runs/024-bank-clock-gates.rst), and the
+chip's side of the change is in the integration notes, section Release 1.2.
+
+**Release 1.1, signed off, still built.** Release 1.1 adds the sticky register `ALARM` (0x018: lock
 lost on each port, alignment lost, parity error, cleared by writing 1) so that software sees
 an event between two polls or past a saturated counter. It is delivered as a functional ECO
 on release 1.0's routed top, as a late change reaches a macro that the chip has already
@@ -32,7 +53,10 @@ SIGNOFF PASS and its layouts byte for byte as released, applied the ECO and gave
 for `gbx_top_eco` in both modes and at SS, TT and FF, with every one of the project's own
 checks passing on both top layouts, the ECO's final netlist proved equal to the patched RTL,
 and the register file's own testbench passing. `signoff run --release` gave SIGNOFF PASS for
-`gbx_top_eco` on the same layout. The record is
+`gbx_top_eco` on the same layout. `make signoff` still rebuilds release 1.1 after release 1.0, and its final
+DEF and netlist come out byte for byte as in that clean rebuild (`make release-layouts
+RELEASE_DIGESTS=runs/release-1.1.sha256`, against
+[runs/release-1.1.sha256](runs/release-1.1.sha256)). The record is
 [run 023](runs/023-alarm-functional-eco.rst), and the chip's side of the change is in the
 integration notes, section Release 1.1.
 
@@ -50,38 +74,39 @@ Known limits.
 ## Targets and results
 
 Figures of release 1.0 come from the whole sign-off runs of its clean rebuild at commit
-af06655 (run 022), and those of release 1.1 from the clean rebuild named above (run 023),
+af06655 (run 022), those of release 1.1 from the clean rebuild named above (run 023) and
+those of release 1.2 from run 024,
 recorded in `runs/signoff.csv`, with the project's own checks (`make -f tools/checks.mk
-checks`, with `CHECK_TOP=gbx_top_eco` for release 1.1) in the same runs, on the same layouts
+checks`, with `CHECK_TOP=gbx_top_eco` or `gbx_top_lp` for releases 1.1 and 1.2) in the same runs, on the same layouts
 and sign-off's extraction. The partition is the same in both releases. Other figures name
 their source.
 
-| Target | Limit | Partition | Top 1.0 | Top 1.1 | Source |
-|---|---|---|---|---|---|
-| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS | PASS | PASS | sign-off |
-| Release run, `signoff run --release` | SIGNOFF PASS | PASS | PASS | PASS | sign-off |
-| Setup slack, every mode and corner | 0 or more | +0.140 ns | +0.091 ns | +0.059 ns | sign-off |
-| Hold slack, every mode and corner | 0 or more | +0.013 ns | +0.010 ns | +0.010 ns | sign-off |
-| Throughput | 3125 blocks per 1000 core cycles | | 3125 | 3125 | bench, workload run |
-| Sustained skew test | 300 ns at ±100 ppm, under 50,000 cycles, no lost block | | 300.4 to 302.1 ns, 47,765 cycles at most, 0 lost | as 1.0 | bench, skew runs |
-| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 16 ps, 177 ps | 49 ps, 327 ps | 48 ps, 327 ps | sign-off |
-| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 48.5 ps, 383.5 ps (SS) | 48.0 ps, 383.8 ps (SS) | own check |
-| rx clock trees across the hierarchy | 80 ps skew, 350 ps insertion | | 16.3 ps, 266 to 274 ps (SS) | as 1.0 | own check |
-| Port registers to top flops (review R6) | 50 ps | | 24.9 to 31.2 ps (SS), 15.9 to 16.9 ps (FF) | 24.9 to 31.2 ps (SS), 16.0 to 16.9 ps (FF) | own check |
-| Flat timing, func and shift, SS and FF | met | | met, worst hold +8.2 ps (shift, FF) | met, worst hold +8.3 ps (shift, FF) | own check |
-| Test clock gap between a partition's clock pins (shift) | 40 ps | | up to +36.7 ps (SS), +29.7 ps (FF) | up to +36.6 ps (SS), +29.7 ps (FF) | own check |
-| Gray pointer buses | 0.8 ns, 150 ps spread | | 339 ps, 138.9 ps (SS) | 339 ps, 139.0 ps (SS) | own check, [report](doc/gray_pointers.rst) |
-| Static IR drop | 1.0% partition, 2.0% top | 0.10% | 1.50% | 1.50% | sign-off |
-| Power, workload | | 2.16 mW | 91.1 mW (78.2 mW in SRAMs, estimate) | 91.2 mW | sign-off |
-| DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off |
-| SLVT share | 35% of cells at most | 0.2% | 2.0% | 2.0% | own check |
-| Scan shift through 25 chains, four-state reset | pass | | pass, pass | pass, pass | own check |
-| Die | 3,384 um2 and 28,084 um2 (outline at RTL freeze) | 112.8 x 30.0 um, 3,381 um2 | 219.4 x 128.0 um, 28,079 um2 | the same outline | sign-off |
-| Change against release 1.0 (frozen check) | the bounds of run 023 | | | 464 cells added, 215 removed, 0 resized or moved, 1,600 nets rerouted | sign-off |
-| Utilization at the floorplan | 58% and 53% | 58% | 53.0% | | floorplan check |
-| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 | 22,663 | 23,236 (the patched top synthesized whole; only its changed cones enter the layout) | sign-off |
-| Coverage, lines and branches | 90% each | 100%, 99.4% (own bench) | 99.7%, 99.2% | 99.7%, 99.2% | sign-off |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28, 20 (own bench) | 29, 18 | 30, 18 | sign-off |
+| Target | Limit | Partition | Top 1.0 | Top 1.1 | Top 1.2 | Source |
+|---|---|---|---|---| --- |---|
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | PASS | PASS | PASS | PASS | sign-off |
+| Release run, `signoff run --release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | sign-off |
+| Setup slack, every mode and corner | 0 or more | +0.140 ns | +0.091 ns | +0.059 ns | +0.129 ns | sign-off |
+| Hold slack, every mode and corner | 0 or more | +0.013 ns | +0.010 ns | +0.010 ns | +0.010 ns | sign-off |
+| Throughput | 3125 blocks per 1000 core cycles | | 3125 | 3125 | 3125 | bench, workload run |
+| Sustained skew test | 300 ns at ±100 ppm, under 50,000 cycles, no lost block | | 300.4 to 302.1 ns, 47,765 cycles at most, 0 lost | as 1.0 | as 1.0 | bench, skew runs |
+| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 16 ps, 177 ps | 49 ps, 327 ps | 48 ps, 327 ps | 60 ps, 355 ps | sign-off |
+| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 48.5 ps, 383.5 ps (SS) | 48.0 ps, 383.8 ps (SS) | 52.2 ps, 409.3 ps (SS) | own check |
+| rx clock trees across the hierarchy | 80 ps skew, 350 ps insertion | | 16.3 ps, 266 to 274 ps (SS) | as 1.0 | 16.3 ps, 250 to 258 ps (SS) | own check |
+| Port registers to top flops (review R6) | 50 ps | | 24.9 to 31.2 ps (SS), 15.9 to 16.9 ps (FF) | 24.9 to 31.2 ps (SS), 16.0 to 16.9 ps (FF) | 19.3 to 24.3 ps (SS), 18.6 to 20.1 ps (FF) | own check |
+| Flat timing, func and shift, SS and FF | met | | met, worst hold +8.2 ps (shift, FF) | met, worst hold +8.3 ps (shift, FF) | met, worst hold +10.1 ps (FF) | own check |
+| Test clock gap between a partition's clock pins (shift) | 40 ps | | up to +36.7 ps (SS), +29.7 ps (FF) | up to +36.6 ps (SS), +29.7 ps (FF) | -18.5 to -7.5 ps (SS), -2.2 to +8.1 ps (FF) | own check |
+| Gray pointer buses | 0.8 ns, 150 ps spread | | 339 ps, 138.9 ps (SS) | 339 ps, 139.0 ps (SS) | 339 ps, 140.5 ps (SS) | own check, [report](doc/gray_pointers.rst) |
+| Static IR drop | 1.0% partition, 2.0% top | 0.10% | 1.50% | 1.50% | 1.20% | sign-off |
+| Power, workload | | 2.16 mW | 91.1 mW (78.2 mW in SRAMs, estimate) | 91.2 mW | 77.7 mW (goal 84; SRAM clock pins 29.0 mW, estimate) | sign-off |
+| DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off |
+| SLVT share | 35% of cells at most | 0.2% | 2.0% | 2.0% | 3.0% | own check |
+| Scan shift through 25 chains, four-state reset | pass | | pass, pass | pass, pass | pass, pass (with the gates and macro clock pins) | own check |
+| Die | 3,384 um2 and 28,084 um2 (outline at RTL freeze) | 112.8 x 30.0 um, 3,381 um2 | 219.4 x 128.0 um, 28,079 um2 | the same outline | the same outline | sign-off |
+| Change against release 1.0 (frozen check) | the bounds of run 023 | | | 464 cells added, 215 removed, 0 resized or moved, 1,600 nets rerouted | ports, pins, pin order and outline kept | sign-off |
+| Utilization at the floorplan | 58% and 53% | 58% | 53.0% | | 53.3% | floorplan check |
+| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 | 22,663 | 23,236 (the patched top synthesized whole; only its changed cones enter the layout) | 23,256 | sign-off |
+| Coverage, lines and branches | 90% each | 100%, 99.4% (own bench) | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% | sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28, 20 (own bench) | 29, 18 | 30, 18 | 30, 18 | sign-off |
 
 The locked `cells` setting is the size check's ceiling (1.5 times it), set at twice the
 requirements' estimates; the synthesized sizes are compared with the requirements' 19,000
@@ -97,23 +122,28 @@ The test command, which CI runs on every landing, is
 
 It runs the testbenches of both levels with their coverage and mutants, release 1.1's
 patched copy with its lock, design and testbench checks and the register file's own
-testbench, the bad-input cases of the release comparison and the frozen exceptions, the
+testbench, release 1.2's patched copy with its lock, design and testbench checks and the bad
+cases of its bank clock check, the bad-input cases of the release comparison, the frozen
+exceptions and the power table, the
 partition's flow through placement with its floorplan check and its equivalence check, and
 the early sign-off of the constraints at both levels, and ends with a line `N passed, N
 failed`. Other targets:
 
 | Command | What it does |
-|---|---|
+|---| --- |---|
 | `make gbx_port-place`, `make gbx_top-place` | synthesis, floorplan and placement of a level |
-| `make signoff` | release 1.0: every level from a clean checkout to GDS and its views, the top's timing ECO stage, the sign-off of each level, the project's own checks and the comparison with the release's layouts; then release 1.1: the functional ECO, its sign-off, the own checks on its layout, its equivalence with the patched RTL and the register file's testbench |
+| `make signoff` | release 1.0: every level from a clean checkout to GDS and its views, the top's timing ECO stage, the sign-off of each level, the project's own checks and the comparison with the release's layouts; then release 1.1: the functional ECO, its sign-off, the own checks on its layout, its equivalence with the patched RTL, the register file's testbench and the comparison with release 1.1's layouts; then release 1.2: the top built again from the floorplan, its timing ECO, its sign-off, the own checks and the spares on its layout, its equivalence with the patched RTL, the power table and the bench's bad cases |
+| `make gbx_top_lp-final`, `make gbx_top_lp-signoff` | release 1.2's top to GDS (needs the partition's views), and the whole of its sign-off as in `make signoff` |
+| `make lp-src`, `make lp-bench-cases` | the patched copy of release 1.2 in `build/gbx_top_lp/src`, and the bench's bank clock check on the copies whose gates are held open or miss a cycle |
+| `make power-groups POWER_LEVEL=LEVEL` | the workload power of a top's sign-off run by group |
 | `make gbx_top_eco-final` | release 1.1's functional ECO on release 1.0's final top (needs release 1.0's layouts and their sign-off) |
 | `make eco-src`, `make alarm-bench` | the patched copy of the sources in `build/gbx_top_eco/src`, and the register file's testbench on it |
 | `make release-layouts` | release 1.0's final DEF and netlists against the release's digests |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty and sign-off's SPEF at SS, TT and FF, netlist, SDC) of the partition and both tops in `build/handoff/`, from the final layouts |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty and sign-off's SPEF at SS, TT and FF, netlist, SDC) of the partition and the three tops in `build/handoff/`, from the final layouts |
 | `make gray-report-doc` | the Gray pointer report of the routed layouts, written to [doc/gray_pointers.rst](doc/gray_pointers.rst) |
 | `make model` | the two protocol models (needs the Debian package rumur; not run in CI) |
 | `make -f tools/sim.mk sim-all` | the twelve top testbench runs in the four-state simulator |
-| `make -f tools/checks.mk checks` | flat timing, clock trees, Gray pointer buses, test clock gap, SLVT share, scan shift and reset checks, on release 1.0's top or with `CHECK_TOP=gbx_top_eco` on release 1.1's |
+| `make -f tools/checks.mk checks` | flat timing, clock trees, Gray pointer buses, test clock gap, SLVT share, scan shift and reset checks, on release 1.0's top or with `CHECK_TOP=gbx_top_eco` or `gbx_top_lp` on release 1.1's or 1.2's (`bank-enable-slack` adds the bank enables and gates) |
 
 The sustained test of the deliverables is the bench's three skew runs (`skew_fast`,
 `skew_slow`, `skew_split`), which absorb 300 ns of port skew at ±100 ppm without a lost block
@@ -131,9 +161,10 @@ to a roomy disk. Integration notes for the chip team are in
 ## Contents
 
 | Folder | Contents |
-|---|---|
+|---| --- |---|
 | `rtl/` | the RTL of release 1.0, one module per file |
 | `eco/` | release 1.1's patches to the RTL and testbench |
+| `lp/` | release 1.2's patches to the RTL and testbench, applied after release 1.1's |
 | `tb/`, `model/` | the testbenches of both levels, the reference model and the protocol models |
 | `constraints/` | the SDC of each level and mode |
 | `flow/` | floorplan, power grid, clock tree, repair, ECO and hand-off scripts and the settings of each level |
