@@ -215,7 +215,7 @@ register a write of 1 clears the bit and a write of 0 leaves it as it is.
      - ALARM
      - RW1C
      - 0x0
-     - [3:0] lock lost on port ``p``, [4] alignment lost, [5] parity error
+     - [3:0] lock lost on port ``p``, [4] alignment lost, [5] parity error, [6] skew timeout
    * - 0x020 to 0x03C
      - PHY_MAP0 to 7
      - RW
@@ -269,10 +269,24 @@ between two polls, or one more error on a saturated counter. Its bits are set on
   saturated
 * bit 5 at every parity error that a ``PARITY_ERRk`` counts, in any bank, also once that
   counter has saturated
+* bit 6 (release 1.3) whenever the aligner gives up an attempt because its skew timer has
+  reached the 400-cycle limit and not every port has started, also when a lock loss or a
+  fault comes in the same cycle. An attempt dropped for a lock loss or a fault before the
+  limit, and the loss of an alignment once reached, do not set it. The bit is set two core
+  cycles after the cycle of the abandon.
 
 For example, software that finds ``ALARM`` at 0x11 reads ``STATUS`` and ``ALIGN_LOSS`` to
 see whether port 0 and the alignment are back, then writes 0x11 to clear both bits. ``ALARM``
 is new in release 1.1. In release 1.0 its address ends with ``apb_pslverr``.
+
+Bit 6 tells a group whose skew is beyond the window from one that is still locking. With
+every port locked and ``aligned`` low, a set bit 6 means that the last multiframe start came
+more than 400 core cycles after the first, so the aligner keeps trying at each multiframe and
+``ALIGN_LOSS`` does not move. For example, with port 3 held 500 blocks late, software reads
+``STATUS`` at 0x0F and ``ALARM`` at 0x40, writes 0x40, and reads 0x40 again one multiframe
+later, because each new attempt times out too. Writes of 1 to bit 6 clear it, a timeout in
+the cycle of that write keeps it, and a core reset clears it. Rx and APB resets leave it.
+Bit 6 is new in release 1.3 and reads 0 in earlier releases.
 
 A transfer ends with ``apb_pslverr`` and no effect in these cases:
 

@@ -186,6 +186,11 @@ index ``i = 10 × row + slot``, with rows counted modulo 48. The reader takes R 
 
 If the last port starts more than 400 core cycles after the first (300 ns of skew and
 margin), the aligner gives up, discards what it has and tries again at the next multiframe.
+From release 1.3 each such timeout gives one registered pulse, ``skew_timeout``, in the cycle
+after the abandon. The condition is the timer at the limit with not every port started, in
+the armed state and outside the restart cycle, whatever else happens in that cycle, so an
+attempt that ends by a lock loss or a fault at the limit still counts. The register file keeps
+it as ``ALARM`` bit 6.
 Once aligned, it drops alignment when any of these happens:
 
 * a ``port_locked`` falls
@@ -462,6 +467,13 @@ the counters:
 * A write to ``ALARM`` clears the bits given as 1 in its data, and the events of that cycle
   are set again on top, so an event is never lost to a clearing write.
 * A core reset clears the register. An rx reset acts only through ``port_locked``.
+
+Release 1.3 adds bit 6, skew timeout, set by the aligner's ``skew_timeout`` pulse. It is
+cleared and kept as bits 0 to 5, and reads back in the same access as they do. The read data
+flop of bit 6 loads the bit only in the access cycle of a request to 0x018, so it holds its
+answer while the bridge samples it, as every other bit does. The pulse and the sticky bit
+are two flops and a few gates, built in the layout from spare cells (integration notes,
+section Release 1.3).
 
 Release 1.1 is delivered as a functional change of release 1.0's routed top, which the chip
 has already placed. The partitions, the top's pins and outline and every cell outside the

@@ -1,0 +1,60 @@
+# Release 1.3: ALARM bit 6 as a metal-only change of release 1.2's routed top
+# The patches in eco/skew_alarm/ are applied after release 1.1's and 1.2's to a copy, from
+# which release 1.3 simulates and is signed off. The layout is release 1.2's final top with
+# spare cells rewired (mk/meco_layout.mk).
+
+MECO_LEVEL   = gbx_top_meco
+MECO_DIR     = $(BUILD)/$(MECO_LEVEL)
+MECO_SRC     = $(MECO_DIR)/src
+MECO_PATCHES = $(sort $(wildcard eco/skew_alarm/*.patch))
+MECO_RTL_FILES = $(patsubst rtl/%,$(MECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: meco-src
+meco-src: $(MECO_SRC)/design.json
+
+$(MECO_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) design.json $(ECO_SOURCES) scripts/eco_design.py
+	rm -rf $(MECO_SRC)
+	mkdir -p $(MECO_SRC)
+	cp -r rtl tb model $(MECO_SRC)/
+	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES); do patch -p1 -s -d $(MECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py design.json $(MECO_SRC) > $@.tmp
+	mv $@.tmp $@
+
+$(MECO_RTL_FILES): $(MECO_SRC)/design.json ;
+
+# The patched RTL synthesized as the reference for sign-off's equivalence of the final netlist;
+# the layout itself is not built from it
+$(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port,$(MECO_LEVEL),$(MECO_RTL_FILES)))
+
+.PHONY: $(MECO_LEVEL)-synth
+$(MECO_LEVEL)-synth: $(MECO_DIR)/synth.v
+
+include mk/meco_layout.mk
+include mk/meco_checks.mk
+
+# Release 1.3's sign-off: release 1.2's layout must be as released, then the wiring change,
+# sign-off of its layout, the project's own checks on it, the spares left, the checks' bad
+# inputs on it, the equivalence of its final netlist with the patched RTL and the bench's bad
+# inputs. Each step runs even after an earlier one fails, and the target fails at the end.
+.PHONY: $(MECO_LEVEL)-signoff
+$(MECO_LEVEL)-signoff:
+	@failed=""; \
+	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.2.sha256 || failed="$$failed release-1.2-layouts"; \
+	$(MAKE) $(MECO_LEVEL)-final || failed="$$failed layout"; \
+	signoff run signoff/$(MECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sign-off"; \
+	$(MAKE) -k -f tools/checks.mk checks bank-enable-slack CHECK_TOP=$(MECO_LEVEL) || failed="$$failed checks"; \
+	$(MAKE) $(MECO_LEVEL)-spares || failed="$$failed spares"; \
+	$(MAKE) meco-checks-cases MECO_CASE_TOP=$(MECO_LEVEL) || failed="$$failed checks-cases"; \
+	$(MAKE) $(MECO_LEVEL)-equivalence || failed="$$failed equivalence"; \
+	$(MAKE) power-groups POWER_LEVEL=$(MECO_LEVEL) || failed="$$failed power-groups"; \
+	$(MAKE) meco-bench-cases || failed="$$failed bench-cases"; \
+	if [ -n "$$failed" ]; then echo "$(MECO_LEVEL)-signoff: failed:$$failed"; exit 1; fi
+
+# The run record's picture: macros, the spare cells used in green, the free ones in red and
+# the rerouted nets' wires in blue
+.PHONY: $(MECO_LEVEL)-doc-changes
+$(MECO_LEVEL)-doc-changes:
+	$(PICTURE_PYTHON) scripts/eco_picture.py $(MECO_DIR)/final.def \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LEFS_gbx_top))) --mark '^spare[0-9]+_' \
+	  --green '$(shell cut -d' ' -f2 $(MECO_DIR)/plan.tcl 2>/dev/null | tr -d '{}' | grep '^spare' | sort -u | paste -sd'|')' \
+	  --wires $(MECO_WORK)/changed_nets.txt --out doc/images/$(MECO_LEVEL)_changes.png
