@@ -82,7 +82,7 @@ lp-checks-cases:
 	mkdir -p $(BUILD)/checks/cases
 	$(PYTHON) scripts/spare_report.py tests/cases/spares/good.def --radius 30
 	! $(PYTHON) scripts/spare_report.py tests/cases/spares/far.def --radius 30 > $(BUILD)/checks/cases/spares_far.log
-	grep -q '^FAIL u_core.far_reg: nearest spare group' $(BUILD)/checks/cases/spares_far.log
+	grep -q '^FAIL u_core.far_reg: nearest free' $(BUILD)/checks/cases/spares_far.log
 	perl -0777 -pe 's/(\\u_core\.u_store\.u_bank3_gate\.u_icg\s+\(\.ENA\()[^)]+\)/$${1}1'"'"'bx)/' \
 	  $(BUILD)/signoff/$(LP_LEVEL)/layout/final.v > $(BUILD)/checks/cases/lp_gate_enable_unknown.v
 	! cmp -s $(BUILD)/signoff/$(LP_LEVEL)/layout/final.v $(BUILD)/checks/cases/lp_gate_enable_unknown.v

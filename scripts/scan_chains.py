@@ -10,6 +10,7 @@ TOP_CHAINS = 25
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]+)\s*\)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$")
+SPARE_FLOP = re.compile(r"spare\d+_flop$")
 
 
 class ChainFault(Exception):
@@ -50,8 +51,8 @@ def read_module(path, name):
     return instances, sinks
 
 
-def tied_nets(instances):
-    return {pins[pin] for master, pins in instances.values() if master.startswith(("TIELO", "TIEHI"))
+def tied_nets(instances, masters=("TIELO", "TIEHI")):
+    return {pins[pin] for master, pins in instances.values() if master.startswith(masters)
             for pin in ("L", "H") if pin in pins}
 
 
@@ -60,10 +61,18 @@ def scan_flops(instances):
 
 
 def held_flops(instances):
-    """Scan flops whose scan enable is tied, such as spare cells, which no chain may hold."""
-    tied = tied_nets(instances)
+    """Free spare flops, which no chain may hold. A spare flop taken into the logic has its D
+    off the tie and must be chained like any other."""
+    low = tied_nets(instances, ("TIELO",))
     return sorted(name for name, (master, pins) in instances.items()
-                  if master.startswith("SDF") and pins.get("SE") in tied)
+                  if master.startswith("SDF") and SPARE_FLOP.match(name)
+                  and all(pins.get(pin) in low for pin in ("D", "SI", "SE")))
+
+
+def tied_enables(instances, held):
+    tied = tied_nets(instances)
+    return sorted((name, pins["SE"]) for name, (master, pins) in instances.items()
+                  if master.startswith("SDF") and name not in held and pins.get("SE") in tied)
 
 
 def next_stage(instances, sinks, net, end):
@@ -96,8 +105,9 @@ def next_stage(instances, sinks, net, end):
     return found
 
 
-def trace(instances, sinks, start, end, partition_chains=None):
-    """Returns (flops, inversions) from the start net to the end net."""
+def trace(instances, sinks, start, end, partition_chains=None, members=None):
+    """Returns (flops, inversions) from the start net to the end net, and adds the flops
+    passed to members."""
     flops = 0
     inversions = 0
     net = start
@@ -110,6 +120,8 @@ def trace(instances, sinks, start, end, partition_chains=None):
         if kind == "end":
             return flops, inversions
         if kind == "flop":
+            if members is not None:
+                members.add(name)
             flops += 1
             inversions += 1
             net = instances[name][1].get("QN")
@@ -135,7 +147,9 @@ def main():
         partition_chains = [trace(port_instances, port_sinks, "scan_in[%d]" % k, "scan_out[%d]" % k)
                             for k in range(PORT_CHAINS)]
         top_instances, top_sinks = read_module(args.top, "gbx_top")
-        chains = [trace(top_instances, top_sinks, "scan_in[%d]" % k, "scan_out[%d]" % k, partition_chains)
+        chained_flops = set()
+        chains = [trace(top_instances, top_sinks, "scan_in[%d]" % k, "scan_out[%d]" % k, partition_chains,
+                        chained_flops)
                   for k in range(TOP_CHAINS)]
     except ChainFault as fault:
         print("FAIL", fault)
@@ -148,11 +162,20 @@ def main():
     for k, (length, inversions) in enumerate(chains):
         print("chain %2d: %4d flops, %s" % (k, length, "inverts" if inversions % 2 else "keeps polarity"))
     if held:
-        print("scan flops with a tied scan enable, held out of the chains: %d (%s)" %
+        print("free spare flops, held out of the chains: %d (%s)" %
               (len(held), ", ".join(held[:4]) + (" and more" if len(held) > 4 else "")))
     print("scan flops: %d, in chains: %d" % (flops, chained))
+
+    # Faults by name
+    faults = ["%s: scan enable tied to %s" % (name, net) for name, net in tied_enables(top_instances, held)]
+    faults += ["%s: spare flop in use but in no chain" % name for name in sorted(top_instances)
+               if SPARE_FLOP.match(name) and top_instances[name][0].startswith("SDF")
+               and name not in held and name not in chained_flops]
+    for fault in faults[:10]:
+        print("FAIL", fault)
     if flops != chained:
         print("FAIL %d scan flops are in no chain" % (flops - chained))
+    if faults or flops != chained:
         return 1
 
     with open(args.out, "w") as include:

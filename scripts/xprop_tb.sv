@@ -1,4 +1,4 @@
-// Control outputs and bank clocks known after reset, in four states from an unknown start
+// Control outputs, bank clocks and register reads known after reset, from a four-state start
 `timescale 1ns/1ps
 
 module xprop_tb;
@@ -74,7 +74,10 @@ module xprop_tb;
     end
   end
 
-  task automatic apb_read(input logic [11:0] address);
+  // Register reads after reset, every bit of the answer known
+  string unknown_reads = "";
+
+  task automatic apb_read(input logic [11:0] address, input string name);
     @(posedge apb_clk);
     apb_paddr <= address;
     apb_psel <= 1;
@@ -84,9 +87,14 @@ module xprop_tb;
     do begin
       @(posedge apb_clk);
     end while (apb_pready !== 1'b1 && samples < 10000);
-    $display("read 0x%03h: data %h, error %b", address, apb_prdata, apb_pslverr);
+    $display("read 0x%03h (%s): data %h, error %b", address, name, apb_prdata, apb_pslverr);
     if ($isunknown({apb_prdata, apb_pslverr})) begin
       unknown++;
+      $display("FAIL read of %s at 0x%03h: unknown bits in data or error", name, address);
+      if (unknown_reads != "") begin
+        unknown_reads = {unknown_reads, ", "};
+      end
+      unknown_reads = {unknown_reads, $sformatf("%s (0x%03h)", name, address)};
     end
     apb_psel <= 0;
     apb_penable <= 0;
@@ -105,15 +113,20 @@ module xprop_tb;
     #100;
     checking = 1;
     #500;
-    apb_read(12'h008);
-    apb_read(12'h000);
+    apb_read(12'h008, "STATUS");
+    apb_read(12'h000, "CTRL");
+    apb_read(12'h018, "ALARM");
     #500;
     checking = 0;
 
     $display("%0d samples of the control outputs and %0d of the bank clocks, %0d unknown", samples, clock_samples, unknown);
     if (unknown > 0 || samples == 0 || clock_samples == 0) begin
-      $error("control outputs unknown after reset");
-      $display("XPROP FAIL");
+      $error("unknown control output, bank clock or register read after reset");
+      if (unknown_reads == "") begin
+        $display("XPROP FAIL");
+      end else begin
+        $display("XPROP FAIL, unknown read of %s", unknown_reads);
+      end
     end else begin
       $display("XPROP PASS");
     end
