@@ -78,6 +78,9 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 # Release 1.2, bank clock gates and spares on a top built again
 include mk/lp.mk
 
+# Release 1.3, the skew alarm as a metal-only change on release 1.2's spares
+include mk/meco.mk
+
 # The floorplan check must refuse a pin on the wrong side
 .PHONY: check-cases
 check-cases:
@@ -104,7 +107,8 @@ endif
 # target fails at the end. Levels named in ECO_LEVELS get the timing ECO on the parasitics
 # of a first sign-off run before their final one. Release 1.0's layouts are then compared
 # with the release, the functional ECO of release 1.1 starts from its top and its layout is
-# compared with release 1.1, and release 1.2's top is built again on release 1.0's partition.
+# compared with release 1.1, release 1.2's top is built again on release 1.0's partition and
+# compared with release 1.2, and release 1.3 is wired from release 1.2's spares.
 SIGNOFF_JOBS ?= 8
 ECO_LEVELS   ?= gbx_top
 signoff:
@@ -123,6 +127,8 @@ signoff:
 	$(MAKE) $(ECO_LEVEL)-signoff || failed="$$failed $(ECO_LEVEL)"; \
 	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.1.sha256 || failed="$$failed release-1.1-layouts"; \
 	$(MAKE) $(LP_LEVEL)-signoff || failed="$$failed $(LP_LEVEL)"; \
+	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.2.sha256 || failed="$$failed release-1.2-layouts"; \
+	$(MAKE) $(MECO_LEVEL)-signoff || failed="$$failed $(MECO_LEVEL)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Hand-off views of each level for the chip, written from its final layout
@@ -152,6 +158,13 @@ HANDOFF_MACROS_gbx_top_lp = $(call HANDOFF_MACROS_gbx_top,$(1))
 HANDOFF_LEFS_gbx_top_lp = $(HANDOFF_LEFS_gbx_top)
 HANDOFF_PARTS_gbx_top_lp = gbx_port
 
+# Release 1.3's top, release 1.2's with new wiring, likewise
+HANDOFF_LAYOUT_gbx_top_meco ?= $(BUILD)/gbx_top_meco
+HANDOFF_SIGNOFF_gbx_top_meco ?= $(BUILD)/signoff/gbx_top_meco
+HANDOFF_MACROS_gbx_top_meco = $(call HANDOFF_MACROS_gbx_top,$(1))
+HANDOFF_LEFS_gbx_top_meco = $(HANDOFF_LEFS_gbx_top)
+HANDOFF_PARTS_gbx_top_meco = gbx_port
+
 # One level's folder
 # $(1) level, $(2) cell, $(3) final database, $(4) netlist, $(5) merged GDS, $(6) sign-off run
 define handoff_level
@@ -175,7 +188,7 @@ define handoff_level
 	  --parts $(HANDOFF_PARTS_$(1))
 endef
 
-.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_eco-handoff gbx_top_lp-handoff
+.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_eco-handoff gbx_top_lp-handoff gbx_top_meco-handoff
 handoff: gbx_port-handoff gbx_top-handoff
 ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb),)
 	$(MAKE) --no-print-directory gbx_top_eco-handoff
@@ -186,6 +199,11 @@ ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb),)
 	$(MAKE) --no-print-directory gbx_top_lp-handoff
 else
 	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb yet, so release 1.2's top is not handed off"
+endif
+ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb),)
+	$(MAKE) --no-print-directory gbx_top_meco-handoff
+else
+	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb yet, so release 1.3's top is not handed off"
 endif
 gbx_top-handoff: gbx_port-handoff
 
@@ -199,6 +217,9 @@ gbx_top_eco-handoff: $(HANDOFF_LAYOUT_gbx_top_eco)/final.gds $(HANDOFF_LAYOUT_gb
 
 gbx_top_lp-handoff: $(HANDOFF_LAYOUT_gbx_top_lp)/final.gds $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
 	$(call handoff_level,gbx_top_lp,gbx_top,$(HANDOFF_LAYOUT_gbx_top_lp)/final.odb,$(HANDOFF_LAYOUT_gbx_top_lp)/final.v,$(HANDOFF_LAYOUT_gbx_top_lp)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_lp))
+
+gbx_top_meco-handoff: $(HANDOFF_LAYOUT_gbx_top_meco)/final.gds $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
+	$(call handoff_level,gbx_top_meco,gbx_top,$(HANDOFF_LAYOUT_gbx_top_meco)/final.odb,$(HANDOFF_LAYOUT_gbx_top_meco)/final.v,$(HANDOFF_LAYOUT_gbx_top_meco)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_meco))
 
 $(HANDOFF_DIR)/gbx_port/MANIFEST:
 	$(MAKE) --no-print-directory gbx_port-handoff
