@@ -32,6 +32,9 @@ $(MECO_LEVEL)-synth: $(MECO_DIR)/synth.v
 include mk/meco_layout.mk
 include mk/meco_checks.mk
 
+# Release 1.3's testbench: the timeout probe, a short run, the register file bench, bad copies
+include tools/meco_bench.mk
+
 # Release 1.3's sign-off: release 1.2's layout must be as released, then the wiring change,
 # sign-off of its layout, the project's own checks on it, the spares left, the checks' bad
 # inputs on it, the equivalence of its final netlist with the patched RTL and the bench's bad
