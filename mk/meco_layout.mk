@@ -24,7 +24,7 @@ include tools/meco_proof.mk
 # The cone on the spares, the scan stitches and the nets whose wiring changes, on proved nets only
 $(MECO_DIR)/plan.tcl: $(MECO_DIR)/proved.json flow/gbx_top_meco/cone.txt scripts/meco_plan.py
 	$(PYTHON) scripts/meco_plan.py --def $(LP_DIR)/final.def --nets $< --cone flow/gbx_top_meco/cone.txt \
-	  --tcl $@.tmp --changed $(MECO_DIR)/changed_nets.txt --table $(MECO_DIR)/plan.txt > $(MECO_DIR)/plan.log \
+	  --tcl $@.tmp --changed $(MECO_DIR)/changed_nets.txt --table $(MECO_DIR)/plan.txt --endpoints $(MECO_DIR)/endpoints.txt > $(MECO_DIR)/plan.log \
 	  || { cat $(MECO_DIR)/plan.log; exit 1; }
 	mv $@.tmp $@
 

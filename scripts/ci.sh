@@ -23,11 +23,45 @@ step() {
   fi
 }
 
+# Steps that run beside the others, with their verdicts read at the end
+background() {
+  local name=$1
+  shift
+  (
+    start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+      echo "PASS $name ($((SECONDS - start)) s, beside the others)" > "$logs/$name.verdict"
+    else
+      echo "FAIL $name ($((SECONDS - start)) s, beside the others), end of $logs/$name.log:" > "$logs/$name.verdict"
+    fi
+  ) &
+}
+
+collect() {
+  wait
+  for name in "$@"; do
+    if [ ! -f "$logs/$name.verdict" ]; then
+      failed=$((failed + 1))
+      echo "FAIL $name: no verdict"
+      continue
+    fi
+    cat "$logs/$name.verdict"
+    if grep -q '^PASS' "$logs/$name.verdict"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      tail -n 20 "$logs/$name.log" | sed 's/^/    /'
+    fi
+  done
+}
+
 # Sources, testbench and coverage at both levels
 step port-bench signoff run signoff/gbx_port.toml --only lock,design,bench,coverage --out "$logs/port-bench" -j 4
 step top-bench signoff run signoff/gbx_top.toml --only lock,design,bench,coverage --out "$logs/top-bench" -j 4
-step port-mutants signoff run signoff/gbx_port.toml --only mutants --out "$logs/port-mutants" -j 4
-step top-mutants signoff run signoff/gbx_top.toml --only mutants --out "$logs/top-mutants" -j 4
+
+# The mutants take longest, so they run one after the other beside every other step
+background mutants bash -c 'signoff run signoff/gbx_port.toml --only mutants --out "$0/port-mutants" -j 4 &&
+  signoff run signoff/gbx_top.toml --only mutants --out "$0/top-mutants" -j 4' "$logs"
 
 # Release 1.1's patched copy: its lock, design and testbench
 step eco-bench bash -c 'make eco-src && signoff run signoff/gbx_top_eco.toml --only lock,design,bench --out "$0" -j 4' "$logs/eco-bench"
@@ -38,6 +72,13 @@ step eco-cases make release-layouts-cases frozen-list-cases
 step lp-bench bash -c 'make lp-src && signoff run signoff/gbx_top_lp.toml --only lock,design,bench --out "$0" -j 4' "$logs/lp-bench"
 step lp-bench-cases make lp-bench-cases
 step power-groups-cases make power-groups-cases
+
+# Release 1.3's patched copy: its lock, design and testbench, the bench's bad inputs, and the
+# free spare reach's bad input
+step meco-bench bash -c 'make meco-src && signoff run signoff/gbx_top_meco.toml --only lock,design,bench --out "$0" -j 4' "$logs/meco-bench"
+step meco-unit-bench make meco-bench
+step meco-bench-cases make meco-bench-cases
+step meco-spare-cases make meco-spare-cases
 
 # Partition through global placement, with its own checks
 step floorplan-cases make check-cases
@@ -51,6 +92,10 @@ step top-synth make build/gbx_top/synth.v
 step top-early signoff run signoff/gbx_top.toml --early build/gbx_top/synth.v --out "$logs/top-early" -j 4
 step lp-synth make gbx_top_lp-synth
 step lp-early signoff run signoff/gbx_top_lp.toml --early build/gbx_top_lp/synth.v --out "$logs/lp-early" -j 4
+step meco-synth make gbx_top_meco-synth
+step meco-early signoff run signoff/gbx_top_meco.toml --early build/gbx_top_meco/synth.v --out "$logs/meco-early" -j 4
+
+collect mutants
 
 echo "$passed passed, $failed failed" | tee "$logs/summary"
 [ "$failed" -eq 0 ]
