@@ -45,7 +45,7 @@ design_inputs = CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_PORT_NETLIS
 	CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=constraints/gbx_top.$(2).sdc
 
 .PHONY: checks flat-timing clock-report gray-report test-clock-gap slvt-share scan-shift xprop checks-cases \
-	sim-netlists bank-enable-slack flat-timing-one clock-report-one gray-report-one test-clock-gap-one
+	sim-netlists bank-enable-slack new-paths flat-timing-one clock-report-one gray-report-one test-clock-gap-one
 
 checks: flat-timing clock-report gray-report test-clock-gap slvt-share scan-shift xprop
 
@@ -108,6 +108,23 @@ test-clock-gap-one:
 	@sed -n '/^partition /,/^$$/p' $(LOG); tail -n 1 $(LOG)
 
 # Setup slack at each bank's macro enable pins, which decides the clock gates' enable
+# The paths that release 1.3's change made, in both modes at SS, TT and FF
+LIBERTY_TT = $(subst _SS_,_TT_,$(SS_LIBERTY)) $(SRAM_LIBERTY)
+CHECK_PATH_PINS ?= $(BUILD)/gbx_top_meco/endpoints.txt
+new-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for mode in func shift; do for corner in SS TT FF; do \
+	  log=$(CHECKS_DIR)/new_paths.$$mode.$$corner.log; \
+	  case $$corner in SS) liberty="$(LIBERTY_SS)";; TT) liberty="$(LIBERTY_TT)";; FF) liberty="$(LIBERTY_FF)";; esac; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBERTY="$$liberty" CHECK_PATH_PINS=$(CHECK_PATH_PINS) \
+	    CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_PORT_NETLIST=$(call netlist,gbx_port) \
+	    CHECK_TOP_SPEF=$(call extracted,$(CHECK_TOP),$$corner) CHECK_PORT_SPEF=$(call extracted,gbx_port,$$corner) \
+	    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=constraints/gbx_top.$$mode.sdc CHECK_CLOCKS=propagated \
+	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/meco_paths.tcl > $$log 2>&1; status=$$?; \
+	  echo "$$mode $$corner: $$(grep '^worst of' $$log)"; \
+	  tail -n 1 $$log | grep -qx 'NEW PATHS PASS' && test $$status -eq 0 || { grep -h 'rror' $$log | head -5; failed=1; }; \
+	done; done; test $$failed -eq 0 && echo "NEW PATHS PASS" || { echo "NEW PATHS FAIL"; exit 1; }
+
 bank-enable-slack:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call timing_session,bank_enable_slack,func,SS,$(CHECKS_DIR)/bank_enable_slack.SS.log,$(call design_inputs,SS,func) CHECK_CLOCKS=propagated); \
@@ -141,8 +158,8 @@ sim-netlists: $(CHECKS_DIR)/cells/seq_delayed.v
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SIM_TOP) > $(SIM_DIR)/gbx_top.v
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SIM_PORT) > $(SIM_DIR)/gbx_port.v
 
-# A top with bank clock gates has their latches checked as well
-SIM_DEFINES = $(if $(filter gbx_top_lp,$(CHECK_TOP)),-DBANK_CLOCK_GATES)
+# The tops with bank clock gates (releases 1.2 and 1.3) have their latches checked as well
+SIM_DEFINES = $(if $(filter gbx_top_lp gbx_top_meco,$(CHECK_TOP)),-DBANK_CLOCK_GATES)
 poppy_run = poppy sim --timescale 1ns/1ps --threads $(THREADS) --top $(1) $(SIM_DEFINES) -I scripts -I $(SIM_DIR) scripts/$(1).sv \
 	$(SIM_DIR)/gbx_top.v $(SIM_DIR)/gbx_port.v $(foreach file,$(SIM_CELL_FILES),-v $(file)) -nospecify
 

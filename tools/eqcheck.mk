@@ -41,6 +41,20 @@ EQUIV_CONSTANTS_gbx_top_lp = $(EQUIV_CONSTANTS_gbx_top_eco)
 EQUIV_HINTS_gbx_top_lp ?= $(BUILD)/gbx_top_lp/stages
 EQUIV_BUDGET_S_gbx_top_lp = 900
 
+# Release 1.3 top, the final netlist with its hand-wired spares against the patched sources.
+# The hints are release 1.2's, whose synthesis made every cell outside the spares; nothing
+# hints at the cone built from spares, which the search must relate by itself.
+EQUIV_TOP_gbx_top_meco = gbx_top
+EQUIV_INPUT_gbx_top_meco ?= $(BUILD)/gbx_top_meco/final.v
+EQUIV_RTL_gbx_top_meco ?= $(MECO_RTL_FILES)
+EQUIV_LIBERTY_gbx_top_meco = $(EQUIV_LIBERTY_gbx_top_eco)
+EQUIV_LEFS_gbx_top_meco = $(LEFS_gbx_top)
+EQUIV_CLOCKS_gbx_top_meco = $(EQUIV_CLOCKS_gbx_top_eco)
+EQUIV_RESETS_gbx_top_meco = $(EQUIV_RESETS_gbx_top_eco)
+EQUIV_CONSTANTS_gbx_top_meco = $(EQUIV_CONSTANTS_gbx_top_eco)
+EQUIV_HINTS_gbx_top_meco ?= $(BUILD)/gbx_top_lp/stages
+EQUIV_BUDGET_S_gbx_top_meco = 900
+
 # Defaults for a level that sets none of its own
 equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
 equiv_input = $(or $(EQUIV_INPUT_$(1)),$(call ORFS_RESULTS,$(1))/3_place.odb)
@@ -103,3 +117,4 @@ endef
 $(eval $(call equiv_rules,gbx_port))
 $(eval $(call equiv_rules,gbx_top_eco))
 $(eval $(call equiv_rules,gbx_top_lp))
+$(eval $(call equiv_rules,gbx_top_meco))
