@@ -35,6 +35,10 @@ include mk/meco_checks.mk
 # Release 1.3's testbench: the timeout probe, a short run, the register file bench, bad copies
 include tools/meco_bench.mk
 
+# The spare flop that holds ALARM bit 6 (build/gbx_top_meco/plan.txt), whose data the
+# four-state check's bad input makes unknown
+MECO_STICKY_FLOP ?= spare1_flop
+
 # Release 1.3's sign-off: release 1.2's layout must be as released, then the wiring change,
 # sign-off of its layout, the project's own checks on it, the spares left, the checks' bad
 # inputs on it, the equivalence of its final netlist with the patched RTL and the bench's bad
@@ -43,11 +47,12 @@ include tools/meco_bench.mk
 $(MECO_LEVEL)-signoff:
 	@failed=""; \
 	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.2.sha256 || failed="$$failed release-1.2-layouts"; \
+	$(MAKE) $(MECO_LEVEL)-synth || failed="$$failed synthesis"; \
 	$(MAKE) $(MECO_LEVEL)-final || failed="$$failed layout"; \
 	signoff run signoff/$(MECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sign-off"; \
-	$(MAKE) -k -f tools/checks.mk checks bank-enable-slack CHECK_TOP=$(MECO_LEVEL) || failed="$$failed checks"; \
+	$(MAKE) -k -f tools/checks.mk checks bank-enable-slack new-paths CHECK_TOP=$(MECO_LEVEL) || failed="$$failed checks"; \
 	$(MAKE) $(MECO_LEVEL)-spares || failed="$$failed spares"; \
-	$(MAKE) meco-checks-cases MECO_CASE_TOP=$(MECO_LEVEL) || failed="$$failed checks-cases"; \
+	$(MAKE) meco-checks-cases MECO_CASE_TOP=$(MECO_LEVEL) XPROP_CASE_FLOP=$(MECO_STICKY_FLOP) || failed="$$failed checks-cases"; \
 	$(MAKE) $(MECO_LEVEL)-equivalence || failed="$$failed equivalence"; \
 	$(MAKE) power-groups POWER_LEVEL=$(MECO_LEVEL) || failed="$$failed power-groups"; \
 	$(MAKE) meco-bench-cases || failed="$$failed bench-cases"; \
