@@ -5,8 +5,9 @@ Verbena-GBX design review
 The plan was reviewed before any design work by reviewers who had no part in it and saw only
 the requirements and the plan. Each fault below was shown with a failing case, and the plan
 was changed to the fix given. Rows R1 to R11 come from the first review, rows S1 to S3
-from a second review of the corrected plan, and rows R12 to R16 from the review of release
-1.2's plan (bank clock gates and spare cells). Runs are named as planned for the testbench.
+from a second review of the corrected plan, rows R12 to R16 from the review of release
+1.2's plan (bank clock gates and spare cells), and rows R17 to R25 from the review of release
+1.3's plan (the skew alarm as a metal-only change). Runs are named as planned for the testbench.
 
 .. csv-table::
    :header: "Id", "Failing case", "Severity", "Fix", "Covered by"
@@ -117,3 +118,59 @@ from a second review of the corrected plan, and rows R12 to R16 from the review 
    pins on core_clk leaves and their data, scan input and scan enable tied low. Spare gates
    have tied inputs and are held from repair.", "Sign-off's constrained and clocks groups on
    gbx_top_lp; make gbx_top_lp-spares; the integration notes list the spares."
+   "R17", "The plan expected bit 6 to stay 0 outside lock_loss. In errors the reader is held
+   until the ports are 500 to 536 blocks apart, so every later attempt times out and the exact
+   compares after a clearing write fail on correct RTL. clock_stop stops rx_clk_0 after its
+   start with every port locked, which is the new event. lock_loss has no core or rx reset, so
+   clearing and keeping were never exercised.", "serious", "A probe on release 1.2's bench
+   counts the timeout events of each run first. The bench patch expects bit 6 in every run,
+   exact compares included, and adds a core reset and an rx reset inside a timed-out phase of
+   lock_loss.", "make meco-probe (timeouts in every run of release 1.2's bench, 1 to 9 a run);
+   every bench run on the patched RTL and the final netlist (sign-off bench and gatesim on
+   gbx_top_meco); make meco-bench-cases: the new check fails on a copy whose bit 6 never sets
+   and on one that sets it on every abandon."
+   "R18", "With M6 to M9 frozen, a net cannot cross an SRAM column, since the macros block M1
+   to M4 and M5 is vertical. A spare across column C0 by straight-line distance is a 130 to
+   150 um detour on M1 to M5.", "serious", "Only M8, M9, V7 and V8 are frozen, so a column is
+   crossed on M6 or M7. Spares are chosen by route distance inside the cone's channel, and the
+   record names the changed masks.", "Sign-off's frozen check on gbx_top_meco (base layers,
+   ports, pins, pin order, outline, layers M8, M9, V7 and V8) and its goals; the changed nets
+   are routed on M2 to M7 only. make -f tools/checks.mk new-paths gives setup and hold of the
+   new paths in both modes at SS, TT and FF (run 025)."
+   "R19", "Synthesis keeps register names only, so late, the ALARM write decode and its read
+   select are no nets by name, and read word bit 6 has no ALARM term. From flop outputs alone
+   the cone is about 35 gates. A read term on the address alone lets read data bit 6 follow an
+   event while the answer is held.", "serious", "Nets are found by signatures and then
+   proved. The read term carries the read-data load. The pulse is built beside the aligner
+   and the sticky bit beside the register file, and the count by spare type comes before
+   placement.", "make gbx_top_meco-nets and gbx_top_meco-proof (each candidate proved against
+   its function, 95 of 158 refuted and dropped), the plan's count by type and channel, and
+   sign-off's equiv and rtl checks on gbx_top_meco. The first layout used a found pair for the
+   load that the proof later refuted, and sign-off's equiv failed on u_regs.read_data[6]; a
+   second one left core reset out of the load and failed the same way (run 025)."
+   "R20", "The four-state reset check watches the control outputs and reads 0x008 and 0x000
+   only, so it never sees bit 6.", "minor", "The check also reads ALARM.", "make -f
+   tools/checks.mk xprop on every top; make meco-checks-cases: a copy with the new sticky
+   flop's data unknown ends in XPROP FAIL at the ALARM read."
+   "R21", "Each stitched flop cuts an existing scan net, so a rerouted-net bound without them
+   would be too tight.", "minor", "The bound counts the cut scan nets and their scan
+   enables.", "Sign-off's frozen figures against the goals of signoff/gbx_top_meco.toml (at
+   most 50 rerouted nets)."
+   "R22", "The nearest chain to the register file may be chain 24 on apb_clk, which would put a
+   core_clk flop in an apb_clk chain.", "minor", "The new flops go into the nearest core_clk
+   link.", "The plan takes only links whose both flops are on core_clk leaves; the scan shift
+   check through every chain and sign-off's clocks group in shift."
+   "R23", "The register file's unit bench connects ports by name and compares with !==, so a
+   new input left open reads X in the four-state simulator and every ALARM check fails.",
+   "minor", "The bench patch gives the unit bench the new input and its cases.", "make
+   meco-bench (the unit bench on the patched RTL in both simulators)."
+   "R24", "The equivalence run takes hints from the synthesis that made the netlist, and none
+   made the hand-built cone. Release 1.1's run ended undecided with mismatched hints.",
+   "minor", "The proof runs without hints for the changed cone, and an undecided point fails
+   it.", "make gbx_top_meco-equivalence, with release 1.2's hints and none for the cone. It
+   ends undecided within its budget, as it did without hints, with release 1.3's own and with
+   the spare flops renamed (run 025), so the target fails and the miss is listed. Sign-off's
+   equiv and rtl checks prove the netlist register by register."
+   "R25", "``eco/*.patch`` builds release 1.1's copy, so a new patch there would change releases
+   1.1 and 1.2.", "minor", "The patches go in eco/skew_alarm/.", "make signoff compares
+   releases 1.0, 1.1 and 1.2's layouts with their digests byte for byte."

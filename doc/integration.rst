@@ -89,13 +89,47 @@ The chip replaces the top's GDS, LEF, netlist, Liberty views and SPEF with those
 on the top's limits with one more goal, at most 84 mW on the workload, and its figures name
 run 024.
 
+Release 1.3
+===========
+
+Release 1.3 adds bit 6 of ``ALARM``, skew timeout, so that software can tell a group whose
+skew is beyond the 400-cycle window from one that is still locking (interface specification,
+section Registers). Every other register, the ports and their cycle timing are release
+1.2's. The change is metal-only: release 1.2's routed top keeps every cell with its type and
+place, and the new logic is built from release 1.2's spare cells by new wiring alone.
+
+* Base layers, ports, pin shapes, pin order and outline are release 1.2's, and so are the
+  power layers M8 and M9 with the vias V7 and V8 (the frozen check of
+  ``signoff/gbx_top_meco.toml`` against release 1.2's final top). No cell is added, removed,
+  resized or moved. The masks that change are the signal wiring of M1 to M7 and the vias V1
+  to V6 (the new nets cross columns on M6 and M7).
+* The partitions are release 1.0's, and the top reads the same partition folder.
+* 19 spare cells are used in eight groups (1, 7, 20, 27, 28, 29, 30, 31): two ``SDFHx1`` as
+  the pulse and the sticky bit, two ``BUFx2`` that carry the pulse across the columns, and
+  fifteen gates. Their inputs are off their ties, and the unused spares of those groups stay
+  tied. 366 spare gates and flops stay free, and every register of the top's own logic still
+  has a free cell of each type within 28.6 um (``make gbx_top_meco-spares``).
+* Scan: the two new flops join core_clk chains, the pulse flop between
+  ``u_core.u_schedule.offer[10]`` and ``offer[2]`` and the sticky bit between
+  ``u_core.u_reader.checked_block[67]`` and ``u_regs.write_data[9]``, so two chains grow by
+  one flop each. The chain lengths are in run 025. The remaining spare flops are in no chain.
+* Power on the workload is 77.7 mW as for release 1.2, an estimate on the SRAMs' typical
+  view.
+
+The chip replaces the top's GDS, netlist, Liberty views and SPEF with those of
+``build/handoff/gbx_top_meco/`` (``make gbx_top_meco-handoff``). The LEF is release 1.2's
+abstract, since the outline, pins and blockages do not change. The cell keeps the name
+``gbx_top``. Release 1.3 is signed off in its own configuration, ``signoff/gbx_top_meco.toml``,
+on release 1.2's limits and power goal, and its figures name run 025.
+
 Hand-off views
 ==============
 
 ``make handoff`` gathers the views of each level into ``build/handoff/LEVEL/``: release 1.0's
-partition and top, release 1.1's top in ``build/handoff/gbx_top_eco/`` and release 1.2's in
-``build/handoff/gbx_top_lp/``. ``make gbx_port-handoff``, ``make gbx_top-handoff``, ``make
-gbx_top_eco-handoff`` or ``make gbx_top_lp-handoff`` does it for one level. The target rebuilds no layout. Every view is written from the level's final database,
+partition and top, release 1.1's top in ``build/handoff/gbx_top_eco/``, release 1.2's in
+``build/handoff/gbx_top_lp/`` and release 1.3's in ``build/handoff/gbx_top_meco/``. ``make gbx_port-handoff``, ``make gbx_top-handoff``, ``make
+gbx_top_eco-handoff``, ``make gbx_top_lp-handoff`` or ``make gbx_top_meco-handoff`` does it
+for one level. The target rebuilds no layout. Every view is written from the level's final database,
 which at release 1.0's top is the one after its timing ECO stage, and at release 1.1's top
 the one after the functional ECO.
 

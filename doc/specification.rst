@@ -1123,6 +1123,51 @@ survivor that holds ``test_mode`` at 1 on the core clock mux, unseen because ``t
 low in functional runs. Seed 2 scored 25 of 30 with every survivor outside the store. No
 draw reached a gate's enable or test enable, which the bad cases above stand in for.
 
+Skew alarm (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's testbench is release 1.2's with ``eco/skew_alarm/tb.patch`` applied. Before it
+was written, a probe on release 1.2's bench (``make meco-probe``) counted the skew timeouts
+of each run, none of which fell in a cycle with a lock loss or a fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Runs
+     - Timeouts
+   * - ``workload``, ``skew_fast``, ``skew_slow``, ``skew_split``, ``apb_reset``, ``calendar``
+     - 1 each
+   * - ``traffic``, ``rx_reset``
+     - 2 and 4
+   * - ``core_reset``, ``errors``, ``clock_stop``
+     - 5 each
+   * - ``lock_loss``
+     - 9
+
+The first attempt of every run times out, because the latest port locks last and starts
+alone, so every run expects bit 6 after its bring-up. ``rx_reset`` and ``core_reset`` expect
+it again after each relock in which the reset port was not the earliest, and ``lock_loss``
+after each relock of port 3. In ``errors`` the lock-fall bisection writes in the quiet gap
+after each multiframe's two timeouts, so every read finds bit 6 set unless that write cleared
+it, and the exact compares expect 0x41 and 0x40. Inside ``lock_loss``'s timed-out phase, an rx
+reset of port 3 keeps bit 6 (0x48), an rx reset of port 0 192 cycles into an attempt sets
+nothing (0x01), a core reset clears the bit, and it is set again at the first timeout after
+the ports relock.
+
+The register file's own bench drives ``skew_timeout`` and checks that a pulse sets bit 6 in
+its own cycle without moving the counters, writes that keep or clear the bit, pulses two
+cycles before to two after a clearing write (alone and with every other event), and pulses
+during a core reset (712 checks). The bench was seen to fail on release 1.2's RTL in every run,
+on a copy that never pulses and on one that pulses at every abandon, lock loss included
+(``tests/cases/meco``, ``make meco-bench-cases`` in CI). Sign-off's default draw of mutants
+catches 30 of 30 and 18 of 20 in control logic. Its one mutant in the new logic (``&started``
+stuck at 1) is caught by ``calendar``, and seeds 1 to 6 put two more there (the bit's read
+decode and the clear mask), both caught.
+
+Two rules are not reached by any run: a lock loss or a fault in the exact cycle of a timeout,
+and an attempt dropped for a fault before the limit, which must set nothing.
+
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~
 
