@@ -118,7 +118,8 @@ place, and the new logic is built from release 1.2's spare cells by new wiring a
 
 The chip replaces the top's GDS, netlist, Liberty views and SPEF with those of
 ``build/handoff/gbx_top_meco/`` (``make gbx_top_meco-handoff``). The LEF is release 1.2's
-abstract, since the outline, pins and blockages do not change. The cell keeps the name
+abstract pin for pin, since the outline, pins and blockages do not change; only the order of
+the pins in the file differs, because the database was read back from DEF. The cell keeps the name
 ``gbx_top``. Release 1.3 is signed off in its own configuration, ``signoff/gbx_top_meco.toml``,
 on release 1.2's limits and power goal, and its figures name run 025.
 

@@ -62,6 +62,8 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 024-bank-clock-gates                gbx_top   global route  +93.0        n/r       +10.4      n/r             n/a  n/r
 024-bank-clock-gates                gbx_top   ECO           +119.6       0         +10.6      n/r             0    n/r
 024-bank-clock-gates                gbx_top   sign-off 1.2  +129.4       0         +10.1      n/r             0    5048
+025-skew-alarm-metal-eco            gbx_top   sign-off 1.3  +74.7 (14)   0         +10.1      n/r             0    5048
+025-skew-alarm-metal-eco            gbx_top   sign-off 1.3  +78.6        0         +10.1      n/r             0    5048
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -103,6 +105,11 @@ routing on the router's extraction.
 of global routing, near (4.6, 30.8) um in the port strip. The next row has them moved to the
 emptiest spot nearby and 20 um of cover.
 
+(14) Release 1.3's sign-off on the layout whose read term left core reset out: timing met,
+and sign-off's equiv and rtl checks failed on read data flop 6. The next row is the signed-off
+layout.
+
 The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
-(``signoff/gbx_top_eco.toml``), and the row marked sign-off 1.2 release 1.2's
-(``signoff/gbx_top_lp.toml``).
+(``signoff/gbx_top_eco.toml``), the row marked sign-off 1.2 release 1.2's
+(``signoff/gbx_top_lp.toml``), and the rows marked sign-off 1.3 release 1.3's
+(``signoff/gbx_top_meco.toml``).

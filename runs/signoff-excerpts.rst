@@ -2,7 +2,7 @@ Sign-off excerpts
 =================
 
 The check lines of the release runs of both levels of release 1.0 (``signoff run --release``,
-run 022), of release 1.1's top (run 023) and of release 1.2's top (run 024), with the notes left out. Both ran in a clean clone of commit d96fe07 on the layouts of its ``make
+run 022), of release 1.1's top (run 023), of release 1.2's top (run 024) and of release 1.3's top (run 025), with the notes left out. Both ran in a clean clone of commit d96fe07 on the layouts of its ``make
 signoff``, which the rebuild at commit af06655 repeated unchanged, each with its own output folder (shown here as build/signoff/LEVEL); the partition
 with ``-j 4``, the top with ``-j 8``.
 
@@ -194,3 +194,47 @@ clone of commit 07ef13b after ``make signoff``:
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS gbx_top_lp: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.3
+-----------
+
+Release 1.3's top (run 025), ``signoff run signoff/gbx_top_meco.toml --release -j 8 --out
+build/release_top_meco`` in a clean clone of commit b462691 after ``make signoff``:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 63 s
+   PASS  frozen       9 of 9 items passed, 98 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  macros       11 of 11 items passed, 160 s
+   PASS  parasitics   3 of 3 items passed, 168 s
+   PASS  electrical   13 of 13 items passed, 170 s
+   PASS  slack        39 of 39 items passed, 177 s
+   PASS  crossings    8 of 8 items passed, 183 s
+   PASS  corners      11 of 11 items passed, 185 s
+   PASS  lvs          7 of 7 items passed, 260 s
+   PASS  equiv        6 of 6 items passed, 275 s
+   PASS  coverage     3 of 3 items passed, 334 s
+   PASS  bench        21 of 21 items passed, 371 s
+   PASS  routing      5 of 5 items passed, 426 s
+   PASS  clocks       13 of 13 items passed, 472 s
+   PASS  constrained  19 of 19 items passed, 473 s
+   PASS  exceptions   3 of 3 items passed, 473 s
+   PASS  sdc          28 of 28 items passed, 474 s
+   PASS  rtl          7 of 7 items passed, 670 s
+   PASS  gatesim      24 of 24 items passed, 781 s
+   PASS  power        8 of 8 items passed, 794 s
+   PASS  ir           2 of 2 items passed, 850 s
+   PASS  drc          3 of 3 items passed, 864 s
+   PASS  mutants      2 of 2 items passed, 1001 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gbx_top_meco: 31 passed; not applicable: antenna, rebuilt, faults

@@ -58,3 +58,18 @@ gbx_top_lp,setup_slack_ns,0.129422
 gbx_top_lp,synth_cells,23256
 gbx_top_lp,timed_endpoints,27601
 gbx_top_lp,wire_length_um,451312
+gbx_top_meco,bench_blocks_per_kcycle,3125
+gbx_top_meco,bench_cycles,162455
+gbx_top_meco,cell_area_um2,5048.31
+gbx_top_meco,core_area_um2,27960.6
+gbx_top_meco,die_area_um2,28079.1
+gbx_top_meco,excepted_endpoints,204
+gbx_top_meco,exceptions,12
+gbx_top_meco,hold_slack_ns,0.010122
+gbx_top_meco,max_delays_ns,0.8
+gbx_top_meco,period_ns,1
+gbx_top_meco,power_mw,77.7461
+gbx_top_meco,setup_slack_ns,0.078575
+gbx_top_meco,synth_cells,23236
+gbx_top_meco,timed_endpoints,27609
+gbx_top_meco,wire_length_um,451851
