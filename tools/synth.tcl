@@ -29,14 +29,22 @@ read_rtl -top $top {*}$blackboxes {*}$env(SYNTH_RTL)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # Build
-# The stages are the hints that equivalence checking needs
-synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
+# The stages are the hints that equivalence checking needs. A synthesis of a small change to
+# a released level's text builds its operators and register polarities as the release's
+# synthesis did (SYNTH_LIKE, that run's choices), so that its stages lead close to the
+# release's netlist.
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+  set like [list -like $env(SYNTH_LIKE)]
+}
+synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages {*}$like
 
 # Reports
 report_results > $out_dir/reports/synth_results.txt
 report_cell_usage -flat > $out_dir/reports/synth_cells.txt
 report_estimate -path_count 4 > $out_dir/reports/synth_estimate.txt
 report_checks -path_count 10 > $out_dir/reports/synth_checks.txt
+report_choices > $out_dir/reports/synth_choices.txt
 
 # Threshold voltage mix
 # The cell mix allows at most 35% SLVT cells, so a netlist over that is not written.
