@@ -22,9 +22,11 @@ $(MECO_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) design.jso
 
 $(MECO_RTL_FILES): $(MECO_SRC)/design.json ;
 
-# The patched RTL synthesized as the reference for sign-off's equivalence of the final netlist;
-# the layout itself is not built from it
-$(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port,$(MECO_LEVEL),$(MECO_RTL_FILES)))
+# The patched RTL synthesized as the reference for sign-off's equivalence of the final netlist,
+# and for the stages that guide the project's own; the layout itself is not built from it.
+# It builds its operators and register polarities as release 1.2's synthesis did, so that
+# outside the change its stages lead to release 1.2's netlist.
+$(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port,$(MECO_LEVEL),$(MECO_RTL_FILES),$(LP_DIR)/reports/synth_choices.txt))
 
 .PHONY: $(MECO_LEVEL)-synth
 $(MECO_LEVEL)-synth: $(MECO_DIR)/synth.v
@@ -41,8 +43,9 @@ MECO_STICKY_FLOP ?= spare1_flop
 
 # Release 1.3's sign-off: release 1.2's layout must be as released, then the wiring change,
 # sign-off of its layout, the project's own checks on it, the spares left, the checks' bad
-# inputs on it, the equivalence of its final netlist with the patched RTL and the bench's bad
-# inputs. Each step runs even after an earlier one fails, and the target fails at the end.
+# inputs on it, the equivalence of its final netlist with the patched RTL (two proofs, through
+# the patched RTL's synthesis) and its bad input, and the bench's bad inputs. Each step runs
+# even after an earlier one fails, and the target fails at the end.
 .PHONY: $(MECO_LEVEL)-signoff
 $(MECO_LEVEL)-signoff:
 	@failed=""; \
@@ -54,6 +57,7 @@ $(MECO_LEVEL)-signoff:
 	$(MAKE) $(MECO_LEVEL)-spares || failed="$$failed spares"; \
 	$(MAKE) meco-checks-cases MECO_CASE_TOP=$(MECO_LEVEL) XPROP_CASE_FLOP=$(MECO_STICKY_FLOP) || failed="$$failed checks-cases"; \
 	$(MAKE) $(MECO_LEVEL)-equivalence || failed="$$failed equivalence"; \
+	$(MAKE) $(MECO_LEVEL)-equivalence-case || failed="$$failed equivalence-case"; \
 	$(MAKE) power-groups POWER_LEVEL=$(MECO_LEVEL) || failed="$$failed power-groups"; \
 	$(MAKE) meco-bench-cases || failed="$$failed bench-cases"; \
 	if [ -n "$$failed" ]; then echo "$(MECO_LEVEL)-signoff: failed:$$failed"; exit 1; fi
