@@ -185,7 +185,8 @@ What failed on the way
   none, and with the two spare flops renamed to their registers. A strict, paired comparison
   was refused, because the clock muxes make the controls not plain. Sign-off's equiv and rtl
   checks prove the same netlist, register by register, against the synthesized patched RTL
-  and the RTL. The miss is listed.
+  and the RTL. The miss was listed here; run 026 closes it with two proofs through the
+  patched RTL's synthesis.
 
 Before and after
 ----------------
@@ -223,5 +224,5 @@ levels; release 1.3's LEF is release 1.2's pin for pin, in another pin order.
 
 The project's own equivalence of release 1.3 (``make gbx_top_meco-equivalence``) ends
 undecided there as in the working build, so that step of ``make signoff`` fails, as listed
-under What failed on the way. CI (``.ci/run`` in a clean clone of the same commit, empty
+under What failed on the way (closed in run 026). CI (``.ci/run`` in a clean clone of the same commit, empty
 HOME): 24 passed, 0 failed, 13 minutes.

@@ -64,6 +64,7 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 024-bank-clock-gates                gbx_top   sign-off 1.2  +129.4       0         +10.1      n/r             0    5048
 025-skew-alarm-metal-eco            gbx_top   sign-off 1.3  +74.7 (14)   0         +10.1      n/r             0    5048
 025-skew-alarm-metal-eco            gbx_top   sign-off 1.3  +78.6        0         +10.1      n/r             0    5048
+026-meco-equivalence-two-proofs     gbx_top   sign-off 1.3  +78.6        0         +10.1      n/r             0    5048
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every

@@ -198,41 +198,41 @@ clone of commit 07ef13b after ``make signoff``:
 Release 1.3
 -----------
 
-Release 1.3's top (run 025), ``signoff run signoff/gbx_top_meco.toml --release -j 8 --out
-build/release_top_meco`` in a clean clone of commit b462691 after ``make signoff``:
+Release 1.3's top (runs 025 and 026), ``signoff run signoff/gbx_top_meco.toml --release -j 8
+--out build/release_top_meco`` in a clean clone of commit fc38776 after ``make signoff``:
 
 ::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 18 s
-   PASS  grid         7 of 7 items passed, 24 s
-   PASS  size         2 of 2 items passed, 43 s
-   PASS  structure    6 of 6 items passed, 63 s
-   PASS  frozen       9 of 9 items passed, 98 s
-   PASS  design       14 of 14 items passed, 102 s
-   PASS  macros       11 of 11 items passed, 160 s
-   PASS  parasitics   3 of 3 items passed, 168 s
-   PASS  electrical   13 of 13 items passed, 170 s
-   PASS  slack        39 of 39 items passed, 177 s
-   PASS  crossings    8 of 8 items passed, 183 s
-   PASS  corners      11 of 11 items passed, 185 s
-   PASS  lvs          7 of 7 items passed, 260 s
-   PASS  equiv        6 of 6 items passed, 275 s
-   PASS  coverage     3 of 3 items passed, 334 s
-   PASS  bench        21 of 21 items passed, 371 s
-   PASS  routing      5 of 5 items passed, 426 s
-   PASS  clocks       13 of 13 items passed, 472 s
-   PASS  constrained  19 of 19 items passed, 473 s
-   PASS  exceptions   3 of 3 items passed, 473 s
-   PASS  sdc          28 of 28 items passed, 474 s
-   PASS  rtl          7 of 7 items passed, 670 s
-   PASS  gatesim      24 of 24 items passed, 781 s
-   PASS  power        8 of 8 items passed, 794 s
-   PASS  ir           2 of 2 items passed, 850 s
-   PASS  drc          3 of 3 items passed, 864 s
-   PASS  mutants      2 of 2 items passed, 1001 s
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  grid         7 of 7 items passed, 25 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    6 of 6 items passed, 49 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  frozen       9 of 9 items passed, 102 s
+   PASS  macros       11 of 11 items passed, 142 s
+   PASS  parasitics   3 of 3 items passed, 189 s
+   PASS  electrical   13 of 13 items passed, 192 s
+   PASS  slack        39 of 39 items passed, 195 s
+   PASS  crossings    8 of 8 items passed, 202 s
+   PASS  corners      11 of 11 items passed, 204 s
+   PASS  equiv        6 of 6 items passed, 239 s
+   PASS  lvs          7 of 7 items passed, 313 s
+   PASS  routing      5 of 5 items passed, 383 s
+   PASS  bench        21 of 21 items passed, 444 s
+   PASS  coverage     3 of 3 items passed, 475 s
+   PASS  exceptions   3 of 3 items passed, 580 s
+   PASS  clocks       13 of 13 items passed, 580 s
+   PASS  constrained  19 of 19 items passed, 580 s
+   PASS  sdc          28 of 28 items passed, 581 s
+   PASS  power        8 of 8 items passed, 630 s
+   PASS  ir           2 of 2 items passed, 786 s
+   PASS  rtl          7 of 7 items passed, 850 s
+   PASS  gatesim      24 of 24 items passed, 958 s
+   PASS  drc          3 of 3 items passed, 1021 s
+   PASS  mutants      2 of 2 items passed, 1144 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        8 of 8 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run

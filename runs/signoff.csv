@@ -70,6 +70,6 @@ gbx_top_meco,max_delays_ns,0.8
 gbx_top_meco,period_ns,1
 gbx_top_meco,power_mw,77.7461
 gbx_top_meco,setup_slack_ns,0.078575
-gbx_top_meco,synth_cells,23236
+gbx_top_meco,synth_cells,23245
 gbx_top_meco,timed_endpoints,27609
 gbx_top_meco,wire_length_um,451851
