@@ -167,10 +167,12 @@ from a second review of the corrected plan, rows R12 to R16 from the review of r
    "R24", "The equivalence run takes hints from the synthesis that made the netlist, and none
    made the hand-built cone. Release 1.1's run ended undecided with mismatched hints.",
    "minor", "The proof runs without hints for the changed cone, and an undecided point fails
-   it.", "make gbx_top_meco-equivalence, with release 1.2's hints and none for the cone. It
-   ends undecided within its budget, as it did without hints, with release 1.3's own and with
-   the spare flops renamed (run 025), so the target fails and the miss is listed. Sign-off's
-   equiv and rtl checks prove the netlist register by register."
+   it.", "make gbx_top_meco-equivalence: the patched RTL against its synthesis (built like
+   release 1.2's) with that synthesis's stages, then that netlist against the final one with
+   no hints, each to exit 0; a bad copy of the final netlist with the ALARM read term on the
+   bit's complement must end not equivalent (make gbx_top_meco-equivalence-case). One proof
+   of the RTL against the final netlist ended undecided with every set of hints tried (runs
+   025 and 026)."
    "R25", "``eco/*.patch`` builds release 1.1's copy, so a new patch there would change releases
    1.1 and 1.2.", "minor", "The patches go in eco/skew_alarm/.", "make signoff compares
    releases 1.0, 1.1 and 1.2's layouts with their digests byte for byte."

@@ -121,7 +121,9 @@ The chip replaces the top's GDS, netlist, Liberty views and SPEF with those of
 abstract pin for pin, since the outline, pins and blockages do not change; only the order of
 the pins in the file differs, because the database was read back from DEF. The cell keeps the name
 ``gbx_top``. Release 1.3 is signed off in its own configuration, ``signoff/gbx_top_meco.toml``,
-on release 1.2's limits and power goal, and its figures name run 025.
+on release 1.2's limits and power goal, and its figures name run 025. Its final netlist is
+proved equal to the patched RTL, with scan held off, in two proofs through the patched RTL's
+synthesis (``make gbx_top_meco-equivalence``, run 026).
 
 Hand-off views
 ==============

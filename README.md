@@ -29,17 +29,23 @@ changed nets are routed, every other net being held as it is (`make gbx_top_meco
 [run 025](runs/025-skew-alarm-metal-eco.rst)). The RTL and testbench changes are the patches in
 `eco/skew_alarm/`, applied after releases 1.1's and 1.2's, and the level has its own sign-off
 configuration, `signoff/gbx_top_meco.toml`, with a frozen table against release 1.2's top.
-Release 1.3 is commit b462691 for its flow, patches and scripts; later commits add documents.
-`make signoff` in a clean clone of that commit (104 minutes on 8 threads, beside CI) rebuilt
-releases 1.0, 1.1 and 1.2 as before,
-with their layouts byte for byte as recorded (release 1.2's against
-[runs/release-1.2.sha256](runs/release-1.2.sha256)), then applied the change and gave SIGNOFF
-PASS for `gbx_top_meco` in both modes and at SS, TT and FF with the power and die goals and
-the frozen table's goals (0 cells added, removed, resized or moved, 48 nets rerouted). Every
-one of the project's own checks passed on its layout but one: the project's own equivalence
-run of the final netlist against the patched RTL ends undecided, so that step of `make
-signoff` fails and is listed as a miss in run 025. Sign-off's equiv and rtl checks prove the
-same netlist register by register. `signoff run --release` then gave SIGNOFF PASS for `gbx_top_meco` (31 passed) on the same layout, and `make handoff` wrote its views beside the other releases', on the same partition folder (HANDOFF VIEWS PASS for all five levels). The chip's side of the change is in the integration notes, section Release 1.3.
+Release 1.3's layout was built by commit b462691; commit fc38776 adds the project's own
+proof of its final netlist and changes nothing in the layout, and later commits add
+documents. `make signoff` in a clean clone of commit fc38776 (111 minutes on 8 threads,
+beside CI) rebuilt releases 1.0, 1.1 and 1.2 as before, with their layouts byte for byte as
+recorded (release 1.2's against [runs/release-1.2.sha256](runs/release-1.2.sha256)), then
+applied the change, whose final DEF and netlist came out byte for byte as in the earlier
+build ([runs/release-1.3.sha256](runs/release-1.3.sha256)), and gave SIGNOFF PASS for
+`gbx_top_meco` in both modes and at SS, TT and FF with the power and die goals and the
+frozen table's goals (0 cells added, removed, resized or moved, 48 nets rerouted). Every one
+of the project's own checks passed on its layout, and the target ended with no step failed.
+The final netlist is proved equal to the patched RTL by the equivalence checker in two
+proofs, the RTL against its synthesis, which follows release 1.2's synthesis choices, and that
+netlist against the final one without hints, so the cone of spares gets no hint
+([run 026](runs/026-meco-equivalence-two-proofs.rst)); a single proof had ended undecided in
+run 025. `signoff run --release` then gave SIGNOFF PASS for `gbx_top_meco` (31 passed, record 17 of
+17) on the same layout, and `make handoff` wrote its views beside the other releases', on
+the same partition folder (HANDOFF VIEWS PASS for all five levels). The chip's side of the change is in the integration notes, section Release 1.3.
 
 **Release 1.2, signed off, still built.** Release 1.2 (`gbx_top_lp`) clocks each bank of the SRAM store
 through a clock gate of its own, open in exactly the cycles in which the bank is accessed,
@@ -130,7 +136,7 @@ their source.
 | Die | 3,384 um2 and 28,084 um2 (outline at RTL freeze) | 112.8 x 30.0 um, 3,381 um2 | 219.4 x 128.0 um, 28,079 um2 | the same outline | the same outline | the same outline | sign-off |
 | Change against the release before (frozen check) | the goals of each release's configuration | | | 464 cells added, 215 removed, 0 resized or moved, 1,600 nets rerouted | ports, pins, pin order and outline kept | against release 1.2: 0 cells added, removed, resized or moved, 48 nets rerouted (goal at most 50), base layers, ports, pins, pin order, outline, M8, M9, V7 and V8 kept | sign-off |
 | Utilization at the floorplan | 58% and 53% | 58% | 53.0% | | 53.3% | | floorplan check |
-| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 | 22,663 | 23,236 (the patched top synthesized whole; only its changed cones enter the layout) | 23,256 | 23,236 (sign-off's reference only; the layout is release 1.2's with 19 spares wired) | sign-off |
+| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,904 | 22,663 | 23,236 (the patched top synthesized whole; only its changed cones enter the layout) | 23,256 | 23,245 (sign-off's reference and the first proof's golden only, built like release 1.2's; the layout is release 1.2's with 19 spares wired) | sign-off |
 | Coverage, lines and branches | 90% each | 100%, 99.4% (own bench) | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 99.2% | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28, 20 (own bench) | 29, 18 | 30, 18 | 30, 18 | 30, 18 | sign-off |
 
@@ -158,15 +164,15 @@ failed`. Other targets:
 | Command | What it does |
 |---|---|
 | `make gbx_port-place`, `make gbx_top-place` | synthesis, floorplan and placement of a level |
-| `make signoff` | release 1.0: every level from a clean checkout to GDS and its views, the top's timing ECO stage, the sign-off of each level, the project's own checks and the comparison with the release's layouts; then release 1.1: the functional ECO, its sign-off, the own checks on its layout, its equivalence with the patched RTL, the register file's testbench and the comparison with release 1.1's layouts; then release 1.2: the top built again from the floorplan, its timing ECO, its sign-off, the own checks and the spares on its layout, its equivalence with the patched RTL, the power table and the bench's bad cases, and the comparison with release 1.2's layouts; then release 1.3: the nets found and proved, the spare mapping and routing, its sign-off, the own checks, new paths and free spares on its layout, the checks' bad inputs, its equivalence with the patched RTL and the bench's bad copies |
-| `make gbx_top_meco-final`, `make gbx_top_meco-signoff` | release 1.3: release 1.2's final top with ALARM bit 6 wired from its spare cells (nets found by function and proved, the cone mapped onto free spares, only the changed nets routed), and the whole of its sign-off as in `make signoff` |
+| `make signoff` | release 1.0: every level from a clean checkout to GDS and its views, the top's timing ECO stage, the sign-off of each level, the project's own checks and the comparison with the release's layouts; then release 1.1: the functional ECO, its sign-off, the own checks on its layout, its equivalence with the patched RTL, the register file's testbench and the comparison with release 1.1's layouts; then release 1.2: the top built again from the floorplan, its timing ECO, its sign-off, the own checks and the spares on its layout, its equivalence with the patched RTL, the power table and the bench's bad cases, and the comparison with release 1.2's layouts; then release 1.3: the nets found and proved, the spare mapping and routing, its sign-off, the own checks, new paths and free spares on its layout, the checks' bad inputs, its equivalence with the patched RTL (two proofs through the patched RTL's synthesis) and that proof's bad input, and the bench's bad copies |
+| `make gbx_top_meco-final`, `make gbx_top_meco-signoff` | release 1.3: release 1.2's final top with ALARM bit 6 wired from its spare cells (nets found by function and proved, the cone mapped onto free spares, only the changed nets routed), and the whole of its sign-off as in `make signoff`; `make gbx_top_meco-equivalence` its final netlist's two proofs and `make gbx_top_meco-equivalence-case` their bad input |
 | `make meco-src`, `make meco-bench`, `make meco-bench-cases`, `make meco-checks-cases` | the patched copy of release 1.3 in `build/gbx_top_meco/src`, a short bench run and the register file testbench on it, the bench's bad copies, and the bad inputs of the scan trace, free spare reach and four-state checks |
 | `make gbx_top_lp-final`, `make gbx_top_lp-signoff` | release 1.2's top to GDS (needs the partition's views), and the whole of its sign-off as in `make signoff` |
 | `make lp-src`, `make lp-bench-cases` | the patched copy of release 1.2 in `build/gbx_top_lp/src`, and the bench's bank clock check on the copies whose gates are held open or miss a cycle |
 | `make power-groups POWER_LEVEL=LEVEL` | the workload power of a top's sign-off run by group |
 | `make gbx_top_eco-final` | release 1.1's functional ECO on release 1.0's final top (needs release 1.0's layouts and their sign-off) |
 | `make eco-src`, `make alarm-bench` | the patched copy of the sources in `build/gbx_top_eco/src`, and the register file's testbench on it |
-| `make release-layouts` | release 1.0's final DEF and netlists against the release's digests (`RELEASE_DIGESTS=runs/release-1.1.sha256` or `runs/release-1.2.sha256` for the later releases) |
+| `make release-layouts` | release 1.0's final DEF and netlists against the release's digests (`RELEASE_DIGESTS=runs/release-1.1.sha256`, `runs/release-1.2.sha256` or `runs/release-1.3.sha256` for the later releases) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty and sign-off's SPEF at SS, TT and FF, netlist, SDC) of the partition and the four tops in `build/handoff/`, from the final layouts |
 | `make gray-report-doc` | the Gray pointer report of the routed layouts, written to [doc/gray_pointers.rst](doc/gray_pointers.rst) |
 | `make model` | the two protocol models (needs the Debian package rumur; not run in CI) |
