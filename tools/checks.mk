@@ -11,6 +11,8 @@ endif
 CHECK_TOP ?= gbx_top
 CHECKS_DIR = $(BUILD)/checks$(if $(filter-out gbx_top,$(CHECK_TOP)),/$(CHECK_TOP))
 CHECK_STAGE ?= routed
+# Constraints of the top's speed grade, one file a mode
+CHECK_SDC_STEM ?= constraints/gbx_top
 CORNERS ?= SS FF
 LIBERTY_SS = $(SS_LIBERTY) $(SRAM_LIBERTY)
 LIBERTY_FF = $(subst _SS_,_FF_,$(SS_LIBERTY)) $(SRAM_LIBERTY)
@@ -42,7 +44,7 @@ timing_session = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBERTY="$(LIBERTY_$(3)
 
 design_inputs = CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_PORT_NETLIST=$(call netlist,gbx_port) \
 	CHECK_TOP_SPEF=$(call extracted,$(CHECK_TOP),$(1)) CHECK_PORT_SPEF=$(call extracted,gbx_port,$(1)) \
-	CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=constraints/gbx_top.$(2).sdc
+	CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=$(CHECK_SDC_STEM).$(2).sdc
 
 .PHONY: checks flat-timing clock-report gray-report test-clock-gap slvt-share scan-shift xprop checks-cases \
 	sim-netlists bank-enable-slack new-paths flat-timing-one clock-report-one gray-report-one test-clock-gap-one
@@ -93,7 +95,7 @@ PORT_VIEW_SS = slow
 PORT_VIEW_FF = fast
 gap_inputs = CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_TOP_SPEF=$(call extracted,$(CHECK_TOP),$(1)) \
 	CHECK_PORT_VIEW=$(BUILD)/gbx_port/gbx_port_$(PORT_VIEW_$(1)).lib CHECK_PARASITICS=$(CHECK_PARASITICS) \
-	CHECK_SDC=constraints/gbx_top.shift.sdc
+	CHECK_SDC=$(CHECK_SDC_STEM).shift.sdc
 
 test-clock-gap:
 	@mkdir -p $(CHECKS_DIR)
@@ -119,7 +121,7 @@ new-paths:
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBERTY="$$liberty" CHECK_PATH_PINS=$(CHECK_PATH_PINS) \
 	    CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_PORT_NETLIST=$(call netlist,gbx_port) \
 	    CHECK_TOP_SPEF=$(call extracted,$(CHECK_TOP),$$corner) CHECK_PORT_SPEF=$(call extracted,gbx_port,$$corner) \
-	    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=constraints/gbx_top.$$mode.sdc CHECK_CLOCKS=propagated \
+	    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_SDC=$(CHECK_SDC_STEM).$$mode.sdc CHECK_CLOCKS=propagated \
 	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/meco_paths.tcl > $$log 2>&1; status=$$?; \
 	  echo "$$mode $$corner: $$(grep '^worst of' $$log)"; \
 	  tail -n 1 $$log | grep -qx 'NEW PATHS PASS' && test $$status -eq 0 || { grep -h 'rror' $$log | head -5; failed=1; }; \
@@ -262,3 +264,51 @@ test-clock-gap-cases:
 	grep -q 'missing input .*no_such_view.lib' $(call gap_log,_no_view)
 	@sed -n '/^partition /,$$p' $(call gap_log)
 	@echo "the test clock gap check failed on its bad inputs"
+
+# Worst path into every endpoint at or below MEASURE_SLACK ps, for sorting into classes
+# (scripts/path_classes.py): each scope in each mode and corner, the scope being the top and
+# partitions linked (flat), the top alone on the partition's views (top) or the partition alone
+# (port). The SDC of each scope and mode is MEASURE_SDC_<scope>_<mode>.
+MEASURE_DIR ?= $(BUILD)/measure
+MEASURE_SLACK ?= 0
+MEASURE_SDC_flat_func ?= constraints/gbx_top.func.sdc
+MEASURE_SDC_flat_shift ?= constraints/gbx_top.shift.sdc
+MEASURE_SDC_top_func ?= $(MEASURE_SDC_flat_func)
+MEASURE_SDC_top_shift ?= $(MEASURE_SDC_flat_shift)
+MEASURE_SDC_port_func ?= constraints/gbx_port.func.sdc
+MEASURE_SDC_port_shift ?= constraints/gbx_port.shift.sdc
+MEASURE_SCOPES ?= flat top port
+MEASURE_LOGS = $(foreach scope,$(MEASURE_SCOPES),$(foreach mode,func shift,$(foreach corner,SS TT FF,$(MEASURE_DIR)/$(scope).$(mode).$(corner).log)))
+PORT_VIEW_TT = typical
+measure_inputs = CHECK_TOP_NETLIST=$(call netlist,$(CHECK_TOP)) CHECK_PORT_NETLIST=$(call netlist,gbx_port) \
+	CHECK_TOP_SPEF=$(call extracted,$(CHECK_TOP),$(2)) CHECK_PORT_SPEF=$(call extracted,gbx_port,$(2)) \
+	CHECK_PORT_VIEW=$(BUILD)/gbx_port/gbx_port_$(PORT_VIEW_$(2)).lib CHECK_PARASITICS=spef CHECK_CLOCKS=propagated \
+	CHECK_SCOPE=$(1) CHECK_SDC=$(MEASURE_SDC_$(1)_$(3)) CHECK_SLACK_MAX=$(MEASURE_SLACK)
+
+.PHONY: timing-endpoints
+timing-endpoints: $(MEASURE_LOGS)
+	@grep -H '^setup:\|^hold:' $(MEASURE_LOGS)
+
+# $(1) scope, $(2) mode, $(3) corner
+define measure_rule
+$(MEASURE_DIR)/$(1).$(2).$(3).log:
+	@mkdir -p $(MEASURE_DIR)
+	@$(call timing_session,timing_endpoints,$(2),$(3),$$@.tmp,$(call measure_inputs,$(1),$(3),$(2))); \
+	  status=$$$$?; tail -n 1 $$@.tmp | grep -q '^TIMING ENDPOINTS DONE' && test $$$$status -eq 0 || \
+	  { grep 'rror' $$@.tmp | head -5; echo "$$@: failed"; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(foreach scope,$(MEASURE_SCOPES),$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call measure_rule,$(scope),$(mode),$(corner))))))
+
+# Worst setup path through each core_clk pin of each partition, flat at SS in func, with the
+# data delay on each side of the pin, from which the boundary split is set
+.PHONY: boundary-paths
+boundary-paths:
+	@mkdir -p $(MEASURE_DIR)
+	@for partition in u_port0 u_port1 u_port2 u_port3; do \
+	  log=$(MEASURE_DIR)/boundary.func.SS.$$partition.log; \
+	  CHECK_PARTITION=$$partition $(call timing_session,boundary_paths,func,SS,$$log,$(call measure_inputs,flat,SS,func)); \
+	  status=$$?; tail -n 1 $$log | grep -q '^BOUNDARY PATHS DONE' && test $$status -eq 0 || \
+	    { grep 'rror' $$log | head -5; echo "$$log: failed"; exit 1; }; \
+	done
+

@@ -18,14 +18,15 @@ SRAM_LIBERTY = $(ASAP7_LIB_DIR)/fakeram7_256x34.lib
 # Synthesis of one level
 # $(1) level, $(2) liberty of its black boxes, $(3) black boxes; optional: $(4) the folder under
 # build (default: the level's), $(5) the RTL files (default: the released ones), $(6) the
-# choices of an earlier synthesis whose operators and polarities this one follows
+# choices of an earlier synthesis whose operators and polarities this one follows; the
+# constraints are SDC_<folder> where that is set, else the level's
 define synth_rules
-$(BUILD)/$(or $(4),$(1))/synth.v: $(or $(5),$(RTL_FILES)) $(SDC_$(1)) $(2) tools/synth.tcl $(6)
+$(BUILD)/$(or $(4),$(1))/synth.v: $(or $(5),$(RTL_FILES)) $(or $(SDC_$(4)),$(SDC_$(1))) $(2) tools/synth.tcl $(6)
 	mkdir -p $(BUILD)/$(or $(4),$(1))
 	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(BUILD))/$(or $(4),$(1)) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
 	SYNTH_LIKE="$(if $(6),$(abspath $(6)))" \
 	SYNTH_LIBERTY="$(SS_LIBERTY) $(SRAM_LIBERTY) $(2)" SYNTH_BLACKBOX="$(3)" \
-	SYNTH_RTL="$(or $(5),$(RTL_FILES))" SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_RTL="$(or $(5),$(RTL_FILES))" SYNTH_SDC=$(or $(SDC_$(4)),$(SDC_$(1))) SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(or $(4),$(1))/synth.log 2>&1 || (tail -20 $(BUILD)/$(or $(4),$(1))/synth.log; exit 1)
 	grep -h "FLOW-040\|PROOF-001$(if $(6),\|FLOW-063)" $(BUILD)/$(or $(4),$(1))/synth.log
 
