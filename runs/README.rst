@@ -65,6 +65,8 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 025-skew-alarm-metal-eco            gbx_top   sign-off 1.3  +74.7 (14)   0         +10.1      n/r             0    5048
 025-skew-alarm-metal-eco            gbx_top   sign-off 1.3  +78.6        0         +10.1      n/r             0    5048
 026-meco-equivalence-two-proofs     gbx_top   sign-off 1.3  +78.6        0         +10.1      n/r             0    5048
+027-fast-grade-measurement          gbx_top   STA (15)      -95.7        n/r       +10.1      n/r             n/a  n/r
+027-fast-grade-measurement          gbx_port  STA (15)      +38.3        0         +13.1      n/r             n/a  n/r
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -109,6 +111,10 @@ emptiest spot nearby and 20 um of cover.
 (14) Release 1.3's sign-off on the layout whose read term left core reset out: timing met,
 and sign-off's equiv and rtl checks failed on read data flop 6. The next row is the signed-off
 layout.
+
+(15) Static timing of release 1.3's signed-off top (flat with release 1.0's partitions, the
+top's row) and of release 1.0's partition alone at 0.833 ns, on sign-off's extraction, worst
+over both modes and the three corners. The top fails setup at SS only, on 86 endpoints.
 
 The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
 (``signoff/gbx_top_eco.toml``), the row marked sign-off 1.2 release 1.2's
