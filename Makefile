@@ -81,6 +81,9 @@ include mk/lp.mk
 # Release 1.3, the skew alarm as a metal-only change on release 1.2's spares
 include mk/meco.mk
 
+# Release 1.4, release 1.3 at the 1.2 GHz grade
+include mk/fast.mk
+
 # The floorplan check must refuse a pin on the wrong side
 .PHONY: check-cases
 check-cases:

@@ -789,6 +789,102 @@ nominal rates. Counting from alignment instead would take in the first word's la
 measures at least 300 periods, so that a burst of four blocks at either end moves the figure
 by less than 0.5.
 
+1.2 GHz grade (release 1.4)
+===========================
+
+The chip's faster grade runs ``core_clk`` at 1.2 GHz. The rx clocks follow the line and
+``apb_clk`` the bus, so both keep their periods, and the gearbox carries the same line rate
+of 3.125 blocks per ns. At 1.2 GHz that is 2.60 blocks per core cycle against 3.125 at 1.0
+GHz. The reader is paced by the data and not by a calendar, so the extra cycles show as
+``outj_valid`` low. Release 1.4 is release 1.3's function (``ALARM`` bits 0 to 6, the bank
+clock gates and the spare groups) at this clock, in the same place on the chip: the same
+ports, pins, pin order, outline, keep-out and power pins, and one partition footprint.
+
+====================  ===================  ==============================================
+Clock                 Period               Note
+====================  ===================  ==============================================
+``core_clk``          0.833 ns             the PLL gives 0.8333 ns, so 0.833 ns is inside it
+``rx_clk_N``          2.56 ns, ±100 ppm    as in the 1.0 GHz grade
+``apb_clk``           10 ns                as in the 1.0 GHz grade
+``test_clk``          10 ns                as in the 1.0 GHz grade, so ``shift`` is unchanged
+====================  ===================  ==============================================
+
+Every other budget keeps its absolute value: 30 ps of setup uncertainty on ``core_clk``, 0.4
+ns of output delay, 1.15 ns on the PCS inputs, 5 ns on APB, the crossing bound of 0.8 ns and
+the Gray pointers' 150 ps, 100 ps of skew and 600 ps of insertion on ``core_clk`` across the
+hierarchy, SLVT at most 35% of cells, and the IR drop, layers, keep-out and outlines.
+
+Budgets at 0.833 ns
+-------------------
+
+The write stage keeps its steps (section Write stage budget), 750 ps with skew and derate,
+which leaves 83 ps of 833 for placement and repair instead of 250. The read stage's 540 ps
+leave about 290 ps. An output now has 433 ps for the output register, the wire and the port
+buffer instead of 600.
+
+The partition boundary keeps 150 ps for skew, clock derate and uncertainty between the levels
+(section Partition boundary on core_clk), and the 683 ps left are split as 250 ps in the
+partition and 433 ps in the top. On release 1.3's layouts timed at 0.833 ns, the partition's
+side of a boundary path took at most 143 ps to an output pin and 194 ps from an input pin at
+SS, and the top's side of the buffer word is a wire and a register once the write window
+registers it (below). In the partition's constraints every ``core_clk`` port therefore has
+0.583 ns of input or output delay.
+
+Aligner window
+--------------
+
+The aligner's limit is a parameter, ``SKEW_LIMIT``, in core cycles. It is 400 in the 1.0 GHz
+grade and 480 in this one, so the window stays 400 ns and software sees the same timeouts
+(``ALARM`` bit 6) in both grades. The skew timer's nine bits hold 480. At 480 cycles the first
+port is again 312 blocks ahead when the last one starts, which leaves about 168 blocks of the
+ring for the staging, the buffer and the read latency.
+
+Registered buffer word
+----------------------
+
+At 1.0 GHz the write window takes the buffer word straight from the partition's output
+register into the index and bank decode, the parity and the staging gates' enables in the
+cycle of the take. In this grade the window registers every word that the partition shows
+on its own side of the boundary and counts, parses and stages it in the next cycle, so a
+boundary path is the partition's output register, the wire and a top register. The take
+handshake stays as it is. ``eb_ready`` is still formed from ``eb_valid``, the last cycle's
+take and the room for the next pair, so the window can take one word every other cycle
+(0.6 words per ns against the 0.39 needed). A registered ``eb_valid`` would allow only one
+word in three cycles, 0.36 words per ns.
+
+Because the bank mask moves one cycle later, the room for the next take is worked out for
+the pair after the blocks being staged. Those blocks' own banks are never in that pair,
+because eight consecutive indices fall in eight different banks. A word taken in a clearing
+cycle is dropped, as before.
+
+==========  =================================  =============================================
+Cycle       1.0 GHz grade                      1.2 GHz grade
+==========  =================================  =============================================
+t           take, decode, stage both blocks    take, word into the window's register
+t + 1       no take, the entries are occupied  no take, decode and stage both blocks
+t + 2       take, or a write on the offer      take, or a write on the offer
+==========  =================================  =============================================
+
+Every block is written one core cycle later, for every port alike. The aligner's start and
+its skew timer see each port one cycle later, so the measured skew does not change, and the
+480-block rule, the overhead queue and the reader's check of the next index follow the window
+by the same cycle. The pipeline model (``make model``) has the stage and holds its properties
+(section Order models).
+
+Rates per ns
+------------
+
+A rule that was stated per core cycle and is really a rate is stated per ns. An output
+carries 0.781 words per ns at the line rate, which is 0.651 words per cycle at 0.833 ns, so
+the testbench's output rate check asks for at least 0.75 words per ns on each output in every
+traffic step. The throughput figure of this grade is ``FIGURE blocks_per_us N``: the blocks
+delivered on both outputs (overhead and pad included) per microsecond of simulated core time,
+from the first output word after alignment over a window long enough that a burst of four
+blocks at either end moves it by less than 0.25, with every port at its nominal rate, rounded
+to the nearest whole number. The goal is 3125. The figure is computed from simulated time, and
+the run prints the mean core period that it measured beside it, because a period that is off
+by 1 ps moves the figure by about 4.
+
 Verification plan
 =================
 
@@ -1167,6 +1263,38 @@ decode and the clear mask), both caught.
 
 Two rules are not reached by any run: a lock loss or a fault in the exact cycle of a timeout,
 and an attempt dropped for a fault before the limit, which must set nothing.
+
+1.2 GHz grade (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's testbench is release 1.3's with ``fast/tb.patch`` applied, and the partition's
+testbench gets the same clock changes. Sign-off starts every run with ``+period_ns`` set to the
+first clock's period, and both benches take the core period from it. The core clock's edges
+come from a running sum of edge times, as the rx clocks' do, because half of 0.833 ns is not
+a whole number of the 1 ps time precision, and a half period rounded to 416 or 417 ps would
+run the bench at 0.832 or 0.834 ns and move the throughput figure by about 4 blocks per us.
+
+The changes to the runs follow the grade:
+
+* every rate rule is per ns. The output rate check asks for at least 0.75 words per ns on
+  each output in every traffic step, since the line rate gives 0.651 words per cycle at
+  0.833 ns.
+* ``workload`` prints ``FIGURE blocks_per_us`` from simulated time (section Rates per ns),
+  with the measured mean core period beside it, and its own check is on that figure.
+* the three skew runs keep 300 ns of skew at ±100 ppm with no block lost and end under
+  50,000 core cycles at 1.2 GHz.
+* ``lock_loss`` gains a jump that leaves 350 ns of skew between the ports, which must
+  align. A 400-cycle limit (333 ns at this clock) would time it out. The bench has twelve
+  runs, the most that sign-off takes, so the case goes into this run. ``ALARM`` bit 6 is
+  expected on the 480-cycle limit in every run.
+* the ``errors`` run's full take rate scales with the core period (an rx period of about
+  1.71 ns), so that it still loads the buffer's take limit of one word every other cycle to
+  about 97%. It checks that each window takes a word in at least 95% of the cycles in which
+  it may, that is with ``eb_valid`` high and no take in the cycle before.
+
+Every other run passes unchanged at 0.833 ns. Each new check is seen failing on a bad copy:
+the limit left at 400 cycles, a reader that drops one block in a thousand, and a copy that
+drops 5% of the words.
 
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~

@@ -25,10 +25,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="the released design description")
     parser.add_argument("copy", help="the patched copy's folder, relative to the project's root")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in another speed grade")
+    parser.add_argument("--sdc", action="append", help="the flow's constraints in that grade")
+    parser.add_argument("--config", help="the flow's configuration in that grade")
+    parser.add_argument("--figure", help="the figure of the goal in that grade")
+    parser.add_argument("--unchanged", action="store_true",
+                        help="allow a description whose files the patches left as they were")
     args = parser.parse_args()
 
     with open(args.design) as handle:
         design = json.load(handle)
+    for setting in args.period:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"eco_design: no single clock {port} for {setting}")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
+    if args.config:
+        design["flow"]["config"] = args.config
+    if args.figure:
+        design["goal"]["figure"] = args.figure
     changed = []
     for key in ("files",):
         design[key] = [remap(path, args.copy) for path in design[key]]
@@ -36,7 +55,7 @@ def main():
     bench = design["bench"]
     bench["files"] = [remap(path, args.copy) for path in bench["files"]]
     changed += [path for path in bench["files"] if path.startswith(args.copy)]
-    if not changed:
+    if not changed and not args.unchanged:
         sys.exit("eco_design: the patches changed no source or bench file")
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")

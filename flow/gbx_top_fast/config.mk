@@ -1,0 +1,7 @@
+# Release 1.4's top: release 1.2's settings and hooks, with bank clock gates and spares, at the
+# 1.2 GHz grade
+include $(dir $(DESIGN_CONFIG))../gbx_top_lp/config.mk
+
+export DESIGN_NICKNAME = gbx_top_fast
+export LEVEL_BUILD     = $(REPO_DIR)/build/gbx_top_fast
+export ECO_SHIFT_SDC   = $(REPO_DIR)/constraints/gbx_top_fast.shift.sdc

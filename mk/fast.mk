@@ -1,0 +1,57 @@
+# Release 1.4: release 1.3's function at the 1.2 GHz grade
+# The patches in fast/ are applied after those of releases 1.1, 1.2 and 1.3 to a copy, from
+# which the grade synthesizes, simulates and is signed off.
+
+FAST_LEVEL      = gbx_top_fast
+FAST_PORT_LEVEL = gbx_port_fast
+FAST_DIR        = $(BUILD)/$(FAST_LEVEL)
+FAST_SRC        = $(FAST_DIR)/src
+FAST_PATCHES    = $(sort $(wildcard fast/*.patch))
+FAST_RTL_FILES  = $(patsubst rtl/%,$(FAST_SRC)/rtl/%,$(RTL_FILES))
+FAST_PERIOD     = 0.833
+
+.PHONY: fast-src
+fast-src: $(FAST_SRC)/design.json
+
+# The copy's design descriptions carry the grade's core period, constraints and figure
+$(FAST_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) design.json \
+  designs/gbx_port.json $(ECO_SOURCES) scripts/eco_design.py
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r rtl tb model $(FAST_SRC)/
+	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES); do \
+	  patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py designs/gbx_port.json $(FAST_SRC) --period core_clk=$(FAST_PERIOD) \
+	  --sdc constraints/gbx_port_fast.func.sdc --unchanged > $(FAST_SRC)/gbx_port.json.tmp
+	mv $(FAST_SRC)/gbx_port.json.tmp $(FAST_SRC)/gbx_port.json
+	$(PYTHON) scripts/eco_design.py design.json $(FAST_SRC) --period core_clk=$(FAST_PERIOD) \
+	  --sdc constraints/gbx_top_fast.func.sdc --config flow/$(FAST_LEVEL)/config.mk \
+	  --figure bench_blocks_per_us > $@.tmp
+	mv $@.tmp $@
+
+$(FAST_SRC)/gbx_port.json $(FAST_RTL_FILES): $(FAST_SRC)/design.json ;
+
+# Synthesis and layout of the top, from the floorplan on with release 1.2's scripts and hooks
+SDC_$(FAST_LEVEL) = constraints/$(FAST_LEVEL).func.sdc
+$(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port,$(FAST_LEVEL),$(FAST_RTL_FILES)))
+
+.PHONY: $(FAST_LEVEL)-synth
+$(FAST_LEVEL)-synth: $(FAST_DIR)/synth.v
+
+PNR_HOOKS_$(FAST_LEVEL) = $(PNR_HOOKS_gbx_top)
+LEFS_$(FAST_LEVEL) = $(LEFS_gbx_top)
+DOC_IMAGE_RESOLUTION_$(FAST_LEVEL) = $(DOC_IMAGE_RESOLUTION_gbx_top)
+CHECK_AS_$(FAST_LEVEL) = gbx_top
+$(eval $(call pnr_rules,$(FAST_LEVEL)))
+$(eval $(call check_rules,$(FAST_LEVEL)))
+$(FAST_LEVEL)-floorplan: $(PORT_VIEWS)
+
+# The path classes must refuse a path that no class takes and a log cut short
+.PHONY: path-classes-cases
+path-classes-cases:
+	mkdir -p $(BUILD)/checks/cases
+	$(PYTHON) scripts/path_classes.py tests/cases/classes/good.log
+	! $(PYTHON) scripts/path_classes.py tests/cases/classes/unsorted.log > $(BUILD)/checks/cases/classes_unsorted.log
+	grep -q '^PATH CLASSES FAIL: 1 paths in no class' $(BUILD)/checks/cases/classes_unsorted.log
+	! $(PYTHON) scripts/path_classes.py tests/cases/classes/cut.log 2> $(BUILD)/checks/cases/classes_cut.log
+	grep -q 'is not a finished timing_endpoints log' $(BUILD)/checks/cases/classes_cut.log
