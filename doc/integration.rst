@@ -14,23 +14,41 @@ are on the south edge. A 30 x 30 um keep-out at the northeast corner is left for
    :width: 600
 
 The picture shows the placed top of release 1.0 (run 022): the partitions on the west edge
-behind the port strip, the six SRAM columns and the keep-out. In a clean rebuild of the
-release (run 022, commit af06655) both levels pass every sign-off check in both modes and at
-SS, TT and FF, with the die area of the outline fixed at RTL freeze (219.402 x 127.980 um,
-28,079 um2), and the release bars, and every one of the project's own checks passes. Release
-1.1 adds one register to that layout by a functional ECO and is signed off in the same way
-(section Release 1.1, run 023). What the sign-off does not cover is listed under Known
-limits. Runs are numbered as in the runs table (runs/README.rst), and every
-figure below names its run and report. The ports, registers and protocols are given in the
-Verbena-GBX interface document, and the design in the Verbena-GBX specification.
+behind the port strip, the six SRAM columns and the keep-out. Releases 1.1 to 1.3 change
+the top and take its place on the chip, each in a section of its own below. What the
+sign-off does not cover is listed under Known limits. Runs are numbered as in the runs table
+(runs/README.rst), and every figure below names its run and report. The ports, registers and
+protocols are given in the Verbena-GBX interface document, and the design in the Verbena-GBX
+specification.
+
+Release 1.0
+===========
+
+Release 1.0 is the partition ``gbx_port`` and the top ``gbx_top``. Its RTL was frozen at
+commit 68ff1bb, and the release was signed off at commit af06655 (run 022). In that clean
+rebuild both levels passed every sign-off check in both modes and at SS, TT and FF, with the
+die area of the outline fixed at RTL freeze (219.402 x 127.980 um, 28,079 um2), and every one
+of the project's own checks passed. ``make signoff`` and the release run (``signoff run
+--release``) both gave SIGNOFF PASS for both levels.
+
+The RTL and testbench of release 1.0 have not changed since, and ``make signoff`` still
+rebuilds it first with the same flow: both levels from a clean checkout to GDS and their
+views, the top's timing ECO stage, the sign-off of each level, the project's own checks and
+the comparison with the release's layouts. The final DEF and netlist of both levels come out
+byte for byte as in a clean rebuild of the release's last commit, c7223f5 (``make
+release-layouts``, against ``runs/release-1.0.sha256``). The hand-off views now carry
+sign-off's own extraction as SPEF in place of the router's (section Hand-off views).
 
 Release 1.1
 ===========
 
-Release 1.1 adds one register, ``ALARM`` at 0x018, which keeps a lost lock, a lost alignment
-and a parity error until software clears them (the Verbena-GBX interface, section APB
-registers). It was made as a functional change of release 1.0's routed top, as a late change
-reaches a macro that the chip has already placed:
+Release 1.1 adds one register, ``ALARM`` at 0x018, which keeps a lost lock on each port, a
+lost alignment and a parity error until software clears them by writing 1, so that software
+sees an event between two polls or past a saturated counter (the Verbena-GBX interface,
+section APB registers). It was made as a functional ECO of release 1.0's routed top, as a late
+change reaches a macro that the chip has already placed. The RTL and testbench changes are the
+patches in ``eco/``, which the build applies to a copy of the released sources. For the chip
+the change comes to this:
 
 * No pin, pin shape, pin order or outline changes, and the four partitions are release 1.0's
   own, instance and views alike.
@@ -47,11 +65,23 @@ The chip replaces the top's GDS, netlist, Liberty views and SPEF with those of
 ``build/handoff/gbx_top_eco/``. The cell keeps the name ``gbx_top``. The LEF, written again
 from the changed database, is byte for byte release 1.0's, so the chip's floorplan and routing
 over the macro stand. The partition's views (``build/handoff/gbx_port/``) are the same files in
-both releases. Release
-1.1's top is signed off in its own configuration, ``signoff/gbx_top_eco.toml``, against the
-same limits as release 1.0's. In the clean rebuild of commit fc45370 (run 023) it gave
-SIGNOFF PASS in both modes and at SS, TT and FF and in the release run, with every own check
-passing on its layout, and its figures below name that run.
+both releases.
+
+Release 1.1's top is signed off in its own configuration, ``signoff/gbx_top_eco.toml``,
+against the same limits as release 1.0's and with a frozen table against release 1.0's top.
+The release is commit fc45370 for its flow, patches and scripts, and later commits add the
+change's picture and documents. ``make signoff`` in a clean clone of commit fc45370 took 61
+minutes on 8 threads (run 023). It rebuilt release 1.0 with SIGNOFF PASS at both levels and
+its layouts byte for byte as released, applied the ECO and gave SIGNOFF PASS for
+``gbx_top_eco`` in both modes and at SS, TT and FF. Every one of the project's own checks
+passed on both top layouts, the ECO's final netlist was proved equal to the patched RTL, and
+the register file's own testbench passed. The release run then gave SIGNOFF PASS for
+``gbx_top_eco`` on the same layout, and the figures below name run 023.
+
+``make signoff`` still runs these steps for release 1.1 after release 1.0 (the functional ECO,
+its sign-off, the own checks on its layout, its equivalence with the patched RTL and the
+register file's testbench). Its final DEF and netlist come out byte for byte as in that clean
+rebuild (``make release-layouts RELEASE_DIGESTS=runs/release-1.1.sha256``).
 
 Release 1.2
 ===========
@@ -59,13 +89,14 @@ Release 1.2
 Release 1.2 clocks each bank of the store's sixteen SRAMs through a clock gate of its own,
 open in exactly the cycles in which the bank is accessed, and carries spare cells for later
 metal-only changes. Its function and registers are release 1.1's, ``ALARM`` included, cycle
-for cycle at the ports. Unlike release 1.1 its top was placed and routed again from the
-floorplan on, so every cell of the top may stand elsewhere, but the macro itself is
-interchangeable with release 1.1's:
+for cycle at the ports. The changes are the patches in ``lp/``, applied after release 1.1's.
+Unlike release 1.1 its top was placed and routed again from the floorplan on, with the
+released scripts and the level's own hooks (``flow/gbx_top_lp``), so every cell of the top may
+stand elsewhere, but the macro itself is interchangeable with release 1.1's:
 
 * The ports, pin shapes, pin order, outline, keep-out and power pins are release 1.0's (the
   frozen check of ``signoff/gbx_top_lp.toml`` against release 1.0's final top), and the LEF
-  written from the new database is the same abstract.
+  written from the new database is byte for byte release 1.0's top's.
 * The four partitions are release 1.0's own, instance and views alike, and the top reads the
   same partition folder (``build/handoff/gbx_port/``).
 * Each gate (``u_core.u_store.u_bankB_gate.u_icg``) drives one ``BUFx12f`` clock buffer
@@ -89,20 +120,44 @@ The chip replaces the top's GDS, LEF, netlist, Liberty views and SPEF with those
 on the top's limits with one more goal, at most 84 mW on the workload, and its figures name
 run 024.
 
+Release 1.2 is commit 07ef13b for its flow, patches and scripts, and later commits add
+pictures and documents. ``make signoff`` in a clean clone of commit 07ef13b took 62 minutes on
+8 threads. It rebuilt and signed off releases 1.0 and 1.1 as before, with both releases'
+layouts byte for byte as recorded, then built ``gbx_top_lp`` again from the floorplan and gave
+SIGNOFF PASS for it in both modes and at SS, TT and FF with the power and die goals. Every one
+of the project's own checks passed on its layout, its final netlist was proved equal to the
+patched RTL, and the bench's bad cases failed as they must. The release run then gave SIGNOFF
+PASS for ``gbx_top_lp`` (31 passed) on the same layout, and ``make handoff`` wrote its views
+beside releases 1.0's and 1.1's.
+
+``make signoff`` still rebuilds release 1.2 after release 1.1: the top from the floorplan with
+its timing ECO, its sign-off, the own checks and the spares on its layout, its equivalence with
+the patched RTL, the power table and the bench's bad cases. Its final DEF and netlist come out
+byte for byte as in that clean rebuild (``make release-layouts
+RELEASE_DIGESTS=runs/release-1.2.sha256``).
+
 Release 1.3
 ===========
 
 Release 1.3 adds bit 6 of ``ALARM``, skew timeout, so that software can tell a group whose
 skew is beyond the 400-cycle window from one that is still locking (interface specification,
 section Registers). Every other register, the ports and their cycle timing are release
-1.2's. The change is metal-only: release 1.2's routed top keeps every cell with its type and
-place, and the new logic is built from release 1.2's spare cells by new wiring alone.
+1.2's. The RTL and testbench changes are the patches in ``eco/skew_alarm/``, applied after
+releases 1.1's and 1.2's. The change is metal-only: release 1.2's routed top keeps every cell
+with its type and place, and the new logic is built from release 1.2's spare cells by new
+wiring alone.
+
+The nets that the change needs were found in release 1.2's final netlist by simulation
+signatures, and each was proved by the equivalence checker before use. The cone was mapped
+onto the free spares of the aligner's and the register file's channels, and only the changed
+nets were routed, every other net being held as it is (``make gbx_top_meco-final``, run 025).
+For the chip this means:
 
 * Base layers, ports, pin shapes, pin order and outline are release 1.2's, and so are the
   power layers M8 and M9 with the vias V7 and V8 (the frozen check of
   ``signoff/gbx_top_meco.toml`` against release 1.2's final top). No cell is added, removed,
-  resized or moved. The masks that change are the signal wiring of M1 to M7 and the vias V1
-  to V6 (the new nets cross columns on M6 and M7).
+  resized or moved, and 48 nets are routed again. The masks that change are the signal
+  wiring of M1 to M7 and the vias V1 to V6 (the new nets cross columns on M6 and M7).
 * The partitions are release 1.0's, and the top reads the same partition folder.
 * 19 spare cells are used in eight groups (1, 7, 20, 27, 28, 29, 30, 31): two ``SDFHx1`` as
   the pulse and the sticky bit, two ``BUFx2`` that carry the pulse across the columns, and
@@ -121,9 +176,32 @@ The chip replaces the top's GDS, netlist, Liberty views and SPEF with those of
 abstract pin for pin, since the outline, pins and blockages do not change; only the order of
 the pins in the file differs, because the database was read back from DEF. The cell keeps the name
 ``gbx_top``. Release 1.3 is signed off in its own configuration, ``signoff/gbx_top_meco.toml``,
-on release 1.2's limits and power goal, and its figures name run 025. Its final netlist is
-proved equal to the patched RTL, with scan held off, in two proofs through the patched RTL's
-synthesis (``make gbx_top_meco-equivalence``, run 026).
+on release 1.2's limits and power goal, and its figures name run 025.
+
+Its final netlist is proved equal to the patched RTL, with scan held off, in two proofs
+(``make gbx_top_meco-equivalence``, run 026). The first proves the patched RTL against its
+synthesis, which follows release 1.2's synthesis choices, and the second proves that netlist
+against the final one without hints, so the cone of spares gets no hint. A single proof had
+ended undecided in run 025.
+
+Release 1.3's layout was built by commit b462691. Commit fc38776 adds the project's own proof
+of its final netlist and changes nothing in the layout, and later commits add documents.
+``make signoff`` in a clean clone of commit fc38776 took 111 minutes on 8 threads, beside CI.
+It rebuilt releases 1.0, 1.1 and 1.2 as before, with their layouts byte for byte as recorded
+(release 1.2's against ``runs/release-1.2.sha256``), then applied the change, whose final DEF
+and netlist came out byte for byte as in the earlier build (``runs/release-1.3.sha256``). It
+gave SIGNOFF PASS for ``gbx_top_meco`` in both modes and at SS, TT and FF with the power and
+die goals and the frozen table's goals (0 cells added, removed, resized or moved, 48 nets
+rerouted). Every one of the project's own checks passed on its layout, and the target ended
+with no step failed. The release run then gave SIGNOFF PASS for ``gbx_top_meco`` (31 passed,
+record 17 of 17) on the same layout, and ``make handoff`` wrote its views beside the other
+releases', with HANDOFF VIEWS PASS for all five levels.
+
+For release 1.3 ``make signoff`` finds and proves the nets, maps the cone onto the spares and
+routes it, signs off the top and runs the own checks, the new paths and the free spares on its
+layout with the checks' bad inputs. It then runs the two proofs and their bad input, and the
+bench's bad copies. ``make release-layouts RELEASE_DIGESTS=runs/release-1.3.sha256`` compares
+a rebuild with the release's digests.
 
 Hand-off views
 ==============
