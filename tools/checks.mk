@@ -160,8 +160,10 @@ sim-netlists: $(CHECKS_DIR)/cells/seq_delayed.v
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SIM_TOP) > $(SIM_DIR)/gbx_top.v
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SIM_PORT) > $(SIM_DIR)/gbx_port.v
 
-# The tops with bank clock gates (releases 1.2 and 1.3) have their latches checked as well
-SIM_DEFINES = $(if $(filter gbx_top_lp gbx_top_meco,$(CHECK_TOP)),-DBANK_CLOCK_GATES)
+# The tops with bank clock gates (releases 1.2 to 1.4) have their latches checked as well, and
+# the 1.2 GHz grade runs at its own core period
+SIM_DEFINES = $(if $(filter gbx_top_lp gbx_top_meco gbx_top_fast,$(CHECK_TOP)),-DBANK_CLOCK_GATES) \
+	$(if $(filter gbx_top_fast,$(CHECK_TOP)),-DCORE_HALF_PERIOD=0.4165)
 poppy_run = poppy sim --timescale 1ns/1ps --threads $(THREADS) --top $(1) $(SIM_DEFINES) -I scripts -I $(SIM_DIR) scripts/$(1).sv \
 	$(SIM_DIR)/gbx_top.v $(SIM_DIR)/gbx_port.v $(foreach file,$(SIM_CELL_FILES),-v $(file)) -nospecify
 

@@ -41,6 +41,18 @@ EQUIV_CONSTANTS_gbx_top_lp = $(EQUIV_CONSTANTS_gbx_top_eco)
 EQUIV_HINTS_gbx_top_lp ?= $(BUILD)/gbx_top_lp/stages
 EQUIV_BUDGET_S_gbx_top_lp = 900
 
+# Release 1.4 top, the 1.2 GHz grade built again from the floorplan, as release 1.2's
+EQUIV_TOP_gbx_top_fast = gbx_top
+EQUIV_INPUT_gbx_top_fast ?= $(BUILD)/gbx_top_fast/final.v
+EQUIV_RTL_gbx_top_fast ?= $(FAST_RTL_FILES)
+EQUIV_LIBERTY_gbx_top_fast = $(EQUIV_LIBERTY_gbx_top_eco)
+EQUIV_LEFS_gbx_top_fast = $(LEFS_gbx_top)
+EQUIV_CLOCKS_gbx_top_fast = $(EQUIV_CLOCKS_gbx_top_eco)
+EQUIV_RESETS_gbx_top_fast = $(EQUIV_RESETS_gbx_top_eco)
+EQUIV_CONSTANTS_gbx_top_fast = $(EQUIV_CONSTANTS_gbx_top_eco)
+EQUIV_HINTS_gbx_top_fast ?= $(BUILD)/gbx_top_fast/stages
+EQUIV_BUDGET_S_gbx_top_fast = 900
+
 # Release 1.3 top, the final netlist with its hand-wired spares against the patched sources,
 # in two proofs that must both end equivalent (an undecided point fails):
 #   synthesis: the patched RTL against its own synthesis (build/gbx_top_meco/synth.v), which
@@ -131,6 +143,7 @@ endef
 $(eval $(call equiv_rules,gbx_port))
 $(eval $(call equiv_rules,gbx_top_eco))
 $(eval $(call equiv_rules,gbx_top_lp))
+$(eval $(call equiv_rules,gbx_top_fast))
 
 # The job file of one comparison of a level, in the folder of the run
 # $(1) level, $(2) the golden's file in in/, $(3) true where the golden is RTL, $(4) hints
