@@ -55,3 +55,35 @@ path-classes-cases:
 	grep -q '^PATH CLASSES FAIL: 1 paths in no class' $(BUILD)/checks/cases/classes_unsorted.log
 	! $(PYTHON) scripts/path_classes.py tests/cases/classes/cut.log 2> $(BUILD)/checks/cases/classes_cut.log
 	grep -q 'is not a finished timing_endpoints log' $(BUILD)/checks/cases/classes_cut.log
+
+# Every register of the top's own logic has a spare group within 30 um
+.PHONY: $(FAST_LEVEL)-spares
+$(FAST_LEVEL)-spares:
+	$(PYTHON) scripts/spare_report.py $(FAST_DIR)/final.def --radius 30 > $(FAST_DIR)/spares.log; \
+	  status=$$?; cat $(FAST_DIR)/spares.log; exit $$status
+
+# Release 1.4's sign-off: the partition, which is release 1.0's routed partition under the
+# grade's configuration, then the top from the floorplan on, a first sign-off run for the
+# parasitics, the timing ECO on them, the full run, the project's own checks on the layout at
+# the grade's period, its spares and bank enables, the equivalence of its final netlist with
+# the patched RTL and the power table. Each step runs even after an earlier one fails, and the
+# target fails at the end.
+FAST_CHECKS = CHECK_TOP=$(FAST_LEVEL) CHECK_SDC_STEM=constraints/$(FAST_LEVEL)
+.PHONY: $(FAST_LEVEL)-signoff $(FAST_PORT_LEVEL)-signoff
+$(FAST_PORT_LEVEL)-signoff: $(FAST_SRC)/design.json
+	signoff run signoff/$(FAST_PORT_LEVEL).toml -j $(SIGNOFF_JOBS) --record
+
+$(FAST_LEVEL)-signoff:
+	@failed=""; \
+	$(MAKE) $(FAST_LEVEL)-final || failed="$$failed layout"; \
+	signoff run signoff/$(FAST_LEVEL).toml -j $(SIGNOFF_JOBS) --only parasitics || failed="$$failed parasitics"; \
+	$(MAKE) $(FAST_LEVEL)-eco || failed="$$failed eco"; \
+	signoff run signoff/$(FAST_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sign-off"; \
+	$(MAKE) -k -f tools/checks.mk checks bank-enable-slack $(FAST_CHECKS) || failed="$$failed checks"; \
+	$(MAKE) $(FAST_LEVEL)-spares || failed="$$failed spares"; \
+	$(MAKE) $(FAST_LEVEL)-equivalence || failed="$$failed equivalence"; \
+	$(MAKE) power-groups POWER_LEVEL=$(FAST_LEVEL) || failed="$$failed power-groups"; \
+	if [ -n "$$failed" ]; then echo "$(FAST_LEVEL)-signoff: failed:$$failed"; exit 1; fi
+
+# The grade's bench runs and bad copies
+include tools/fast_bench.mk

@@ -8,7 +8,11 @@ module xprop_tb;
   gbx_top dut (.*);
 
   // Clocks at their functional periods
-  always #0.5 core_clk = ~core_clk;
+  // The core half period of the grade under check, 0.5 ns unless the run gives another
+`ifndef CORE_HALF_PERIOD
+`define CORE_HALF_PERIOD 0.5
+`endif
+  always #(`CORE_HALF_PERIOD) core_clk = ~core_clk;
   always #1.28 rx_clk_0 = ~rx_clk_0;
   always #1.281 rx_clk_1 = ~rx_clk_1;
   always #1.279 rx_clk_2 = ~rx_clk_2;

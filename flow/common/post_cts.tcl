@@ -497,6 +497,18 @@ repair_design -slew_margin 20 -cap_margin 20
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Input holds first
+# At 0.833 ns one repair of every end gave up on the PCS, scan and APB inputs: making room for
+# their buffers in the port strip and between the partitions cost setup elsewhere, and each
+# pass was taken back. With the registers' own hold checks set aside for a pass, the inputs
+# are padded alone, and the full repair follows.
+if {[env_var_equals INPUT_HOLD_FIRST 1]} {
+  set_false_path -hold -from [all_registers]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -allow_setup_violations
+  unset_path_exceptions -hold -from [all_registers]
+  estimate_parasitics -placement
+}
+
 # Hold repair stops at a fifth of the design in buffers by default. Scan links across gated
 # branches and the SRAM inputs need more than that at the top.
 repair_timing_helper -max_buffer_percent 40

@@ -5,3 +5,7 @@ include $(dir $(DESIGN_CONFIG))../gbx_top_lp/config.mk
 export DESIGN_NICKNAME = gbx_top_fast
 export LEVEL_BUILD     = $(REPO_DIR)/build/gbx_top_fast
 export ECO_SHIFT_SDC   = $(REPO_DIR)/constraints/gbx_top_fast.shift.sdc
+
+# Clock tree
+# The inputs' hold is padded before the full repair (see post_cts.tcl)
+export INPUT_HOLD_FIRST = 1
