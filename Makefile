@@ -46,7 +46,8 @@ define check_rules
 $(1)-check: $(1)-place
 	$(PYTHON) scripts/check_floorplan.py $(or $(CHECK_AS_$(1)),$(1)) --floorplan $(BUILD)/$(1)/floorplan.def \
 	  --placed $(BUILD)/$(1)/placed.def --config flow/$(or $(CHECK_AS_$(1)),$(1))/config.mk \
-	  $(if $(filter gbx_top%,$(1)),--lef $(BUILD)/gbx_port/gbx_port.lef)
+	  $(if $(filter gbx_top%,$(1)),--lef $(BUILD)/gbx_port/gbx_port.lef) \
+	  $(if $(CHECK_UTILIZATION_$(1)),--utilization $(CHECK_UTILIZATION_$(1)))
 
 $(1)-image: $(1)-place
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS_$(1))" IMAGE_DEF=$(BUILD)/$(1)/placed.def \

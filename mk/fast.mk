@@ -42,6 +42,9 @@ PNR_HOOKS_$(FAST_LEVEL) = $(PNR_HOOKS_gbx_top)
 LEFS_$(FAST_LEVEL) = $(LEFS_gbx_top)
 DOC_IMAGE_RESOLUTION_$(FAST_LEVEL) = $(DOC_IMAGE_RESOLUTION_gbx_top)
 CHECK_AS_$(FAST_LEVEL) = gbx_top
+# The outline is frozen, so the registered buffer words and the synthesis at 0.833 ns start
+# the grade's top at 57% in place of 53%
+CHECK_UTILIZATION_$(FAST_LEVEL) = 57
 $(eval $(call pnr_rules,$(FAST_LEVEL)))
 $(eval $(call check_rules,$(FAST_LEVEL)))
 $(FAST_LEVEL)-floorplan: $(PORT_VIEWS)

@@ -94,7 +94,7 @@ def is_block(master):
     return master.startswith("fakeram") or master == "gbx_port"
 
 
-def check_utilization(level, layout, sizes, faults):
+def check_utilization(level, layout, sizes, faults, utilization_target=None):
     # The core is the outline of the rows before any were cut
     row_height = 0.27
     x0 = min(x for x, _, _, _ in layout.rows)
@@ -113,7 +113,7 @@ def check_utilization(level, layout, sizes, faults):
     if "keepout" in TARGETS[level]:
         core -= TARGETS[level]["keepout"] ** 2
     utilization = 100.0 * cells / core
-    target = TARGETS[level]["utilization"]
+    target = utilization_target or TARGETS[level]["utilization"]
     print("utilization at floorplan %.1f%% (target %.0f%%)" % (utilization, target))
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append("utilization %.1f%% is not %.0f%%" % (utilization, target))
@@ -326,6 +326,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--floorplan", help="DEF after the floorplan, for the starting utilization")
+    parser.add_argument("--utilization", type=float,
+                        help="starting utilization of a level built again in a frozen outline, in percent")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--lef", action="append", default=[], help="LEF files beyond the kit's")
@@ -342,7 +344,7 @@ def main():
         if check == "utilization":
             if not args.floorplan:
                 parser.error("the utilization check needs --floorplan")
-            check_utilization(args.level, Def(args.floorplan), sizes, faults)
+            check_utilization(args.level, Def(args.floorplan), sizes, faults, args.utilization)
         elif check == "pins":
             check_pins(args.level, placed, sizes, faults)
         elif check == "keepout":
