@@ -6,7 +6,9 @@ decides where each port's stream starts in the block store, and the bank schedul
 decides when each block reaches the SRAM pins. We checked both with Murphi models before
 the RTL was written. ``model/murphi/messages.m`` covers block order across the links at the
 level of messages. ``model/murphi/store_pipeline.m`` follows the store cycle by cycle at the
-pins. Both are run with ``make -C model model`` from the top of the repository, outside CI.
+pins, and ``model/murphi/store_pipeline_fast.m`` does the same for the 1.2 GHz grade, whose write
+window registers the buffer word (see the last section). All three are run with
+``make -C model model`` from the top of the repository, outside CI.
 
 Block order model
 -----------------
@@ -233,3 +235,53 @@ S4   Take a word every other cycle so that a block misses its bank by one cycle.
      staging slot must be written and refilled in the same cycle without stalling the
      buffer.
 ===  ==================================================================================
+
+Registered buffer word (1.2 GHz grade)
+--------------------------------------
+
+In the 1.2 GHz grade the write window registers every buffer word and counts, parses and
+stages it in the cycle after its take (specification, section Registered buffer word). The
+store pipeline model for this grade is the model above with that register added. Its sizes,
+checks, cover and start phases are kept, and the model of the 1.0 GHz grade is left as
+it was, so ``make model`` checks both grades.
+
+Each window has a flag for a held word. It takes a word only while it holds none, which keeps
+the handshake's one take every other cycle, and in the next cycle it stages the blocks at the
+end of the cycle, as the 1.0 GHz window does in the take cycle. The ring limit is applied in
+the staging cycle, against the reader's next index at the start of that cycle, so a take
+looks ahead at the reader's issue decision of the same cycle. Port 0 chooses how many blocks
+its word keeps only when the word is staged, because nothing reads the count before then.
+Choosing it at the take gave 5.1 million states and took more than 300 s. A second cover
+asks for a block staged one less than a ring ahead of the reader, the tightest case of the
+limit.
+
+Neither grade's model has the room flag of the handshake. The check that no two staged blocks
+need one bank shows that both entries of a pair are free, or written in the same cycle,
+whenever the pair is staged, so in the model a take never has to wait for room. We tried the
+flag in two copies. Worked out for the old pair (the blocks being staged), the copy passes,
+because no take relies on the flag to find its entries free. Worked out a cycle ahead from the
+entries of the pair after the staged blocks, it holds back exactly the take whose entry would
+be refilled in its write cycle, and the cover of that case is not hit. The same happens with
+such a flag in the 1.0 GHz model.
+
+The message model is not changed. It treats a take and the store of its blocks as one step,
+and the register puts one core cycle between the two, the same for every port. A clear in
+that cycle must drop the held word with the rest of the store, which the message model already
+has as a take just before the clear. The aligner's start and its timer follow the
+window by the same cycle, so the measured skew does not change, and the start window is 400
+ns in both grades, the same number of block times.
+
+The model passes with four threads and ``-O2 -mcx16``, inside the 300 s that ``make model``
+allows each run. Both covers were hit.
+
+=====================  ==========  ===========  =========
+Model                  States      Rules fired  Run time
+=====================  ==========  ===========  =========
+store_pipeline_fast    3,832,306   15,255,752   248 s
+=====================  ==========  ===========  =========
+
+In a wrong copy, ports 1 to 3 moved their block counter in the take cycle and loaded the
+entries from that counter in the next cycle, as a window would if only its counter kept the
+old timing. The check fails after 96,878 states on ``output flows``. Their first word was
+staged as indices 2 and 3, so index 0 was never written on those ports and the reader waited
+for it.

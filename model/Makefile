@@ -8,7 +8,7 @@ CFLAGS := -std=gnu11 -O2 -mcx16
 THREADS ?= 4
 LIMIT  ?= 300
 
-MODELS := messages store_pipeline
+MODELS := messages store_pipeline store_pipeline_fast
 
 .PHONY: model clean FORCE
 .SECONDARY:
