@@ -6,7 +6,7 @@ RUMUR  ?= rumur
 CC     ?= cc
 CFLAGS := -std=gnu11 -O2 -mcx16
 THREADS ?= 4
-LIMIT  ?= 300
+LIMIT  ?= 600
 
 MODELS := messages store_pipeline store_pipeline_fast
 

@@ -106,7 +106,7 @@ with a line `N passed, N failed`. Other targets:
 | `make handoff` | hand-off views of the partition and the four tops in `build/handoff/` |
 | `make gbx_top-floorplan-image gbx_top-doc-image gbx_port-doc-image` | the pictures above |
 | `make gray-report-doc` | the [Gray pointer report](doc/gray_pointers.rst) of the routed layouts |
-| `make model` | the two protocol models (needs the Debian package rumur, not run in CI) |
+| `make model` | the three protocol models (needs the Debian package rumur, not run in CI) |
 | `make -f tools/sim.mk sim-all` | the twelve top testbench runs in the four-state simulator |
 | `make -f tools/checks.mk checks`, `bank-enable-slack`, `new-paths` | own checks on a top (`CHECK_TOP`), release 1.2's bank enables, release 1.3's new paths |
 | `make -f tools/checks.mk timing-endpoints` | worst path into every failing endpoint, sorted into classes by `scripts/path_classes.py` |
