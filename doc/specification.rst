@@ -830,6 +830,15 @@ SS, and the top's side of the buffer word is a wire and a register once the writ
 registers it (below). In the partition's constraints every ``core_clk`` port therefore has
 0.583 ns of input or output delay.
 
+Floorplan
+---------
+
+The grade's top is built again in release 1.3's outline, with the same partition, SRAM
+columns, channels and keep-out. The registered buffer words add 608 flops in channel W, and
+the synthesis at 0.833 ns picks larger and faster cells, so the top starts at 57% utilization
+in place of 53% (56.6% on the first layout, run 028). The floorplan check holds this level to
+57%.
+
 Aligner window
 --------------
 
@@ -1089,7 +1098,9 @@ collide. The message model covers the ports, buffers, aligner and reader with lo
 and stalls, and takes any message that a state does not expect as an error. The pipeline
 model follows the bank schedule cycle by cycle at the SRAM pins, with the write windows, the
 staging, the offers and the reader. Both check that no block is read before it is written or
-after it is overwritten, that blocks leave in index order and that nothing deadlocks. Each
+after it is overwritten, that blocks leave in index order and that nothing deadlocks. A second
+version of the pipeline model has the registered buffer word of the 1.2 GHz grade and holds
+the same properties. Each
 model states its size and what it leaves out, and each counterexample becomes a bench
 test. The document Protocol models gives both models, their results and the
 rules they settled, which this specification follows: the start window counts core cycles,
@@ -1295,6 +1306,92 @@ The changes to the runs follow the grade:
 Every other run passes unchanged at 0.833 ns. Each new check is seen failing on a bad copy:
 the limit left at 400 cycles, a reader that drops one block in a thousand, and a copy that
 drops 5% of the words.
+
+At 0.833 ns all twelve runs pass on the patched copy, in the simulator and in sign-off's bench
+step, which measured 0.833 ns on ``core_clk``. The partition's twelve runs pass as well.
+
+.. list-table:: Runs of the top testbench at 0.833 ns
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - Run
+     - What it printed
+     - Run length (cycles)
+   * - ``traffic``
+     - two alignment starts, lowest output rate 0.775 words per ns in six steps
+     - 80,727
+   * - ``workload``
+     - ``FIGURE blocks_per_us 3125``, 400,004 blocks in 128.0 us from the first output word,
+       mean core period 0.833000 ns over 153,663 cycles
+     - 164,220
+   * - ``skew_fast``
+     - aligned at cycle 10,498 with 300.39 ns of skew, 90,740 blocks checked, none lost
+     - 49,382
+   * - ``skew_slow``
+     - aligned at cycle 10,498 with 300.45 ns of skew, 90,716 blocks checked, none lost
+     - 49,370
+   * - ``skew_split``
+     - aligned at cycle 10,498 with 302.07 ns of skew (296.30 ns at multiframe 11), 90,732
+       blocks checked, none lost
+     - 49,382
+   * - ``rx_reset``
+     - five alignment starts, lowest output rate 0.780 words per ns
+     - 74,292
+   * - ``core_reset``
+     - five alignment starts, lowest output rate 0.775 words per ns
+     - 77,449
+   * - ``apb_reset``
+     - lowest output rate 0.784 words per ns
+     - 15,613
+   * - ``calendar``
+     - lowest output rate 0.783 words per ns
+     - 13,308
+   * - ``errors``
+     - full take rate for 1200 ns at an rx period of 1.7076 ns, the drop with the ports 522
+       blocks apart, a lock fall counted at offset 1 and not at 2
+     - 117,942
+   * - ``lock_loss``
+     - eight alignment starts, the last with 351.74 ns of skew
+     - 138,626
+   * - ``clock_stop``
+     - status reads without an rx clock end after 324 core cycles (256 to 340 allowed)
+     - 100,240
+
+In the skew runs ``ALIGN_LOSS`` reads 0, ``STATUS`` 0x1F and no port counts an overflow, and the
+longest gap between output words is 9 cycles. The sustained part ends at cycle 48,800.
+
+The bench sees the design at its ports only, as sign-off requires, so the takes of ``errors`` are
+counted by a probe bound into the write windows (``make fast-take-probe``). Each window took 698
+words in 738 to 741 cycles in which it could (94.2 to 94.6%), which is below the 95% asked, and
+this check is a listed miss of the patched RTL. Each refused take falls in a cycle whose room,
+registered in the cycle before, still counts an entry of the next pair that is written before
+the pair is loaded. Release 1.3's RTL at 1.0 ns refuses the same way (94.3%), so the refusals
+did not come with the registered buffer word. At R = 1 with the buffer backlogged the windows
+take 33 words in 68 cycles, 0.583 words per ns against the 0.586 offered.
+
+The new checks were seen to fail on these bad copies (``tests/cases/fast``, ``make
+fast-bench-cases``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Copy
+     - Run
+     - Failures
+   * - skew window left at 400 cycles
+     - ``lock_loss``
+     - no alignment with port 3 350 ns behind port 0, then bit 6 set again after its clear
+   * - reader that drops one data word in a thousand
+     - ``skew_fast``
+     - 86,748 blocks lost
+   * - reader that drops one word in twenty
+     - ``skew_fast``
+     - output rate 0.742 to 0.743 words per ns in all ten steps; ``workload`` gives 2969
+       blocks per us
+
+The mean period check failed on release 1.3's clock process, which ran at 0.834 ns, and the
+run length check failed at a core period of 0.4 ns (50,339 cycles).
 
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~
