@@ -81,3 +81,21 @@ fast-bench-case-$(1): $(FAST_SRC)/design.json tests/cases/fast/$(1).patch
 	  { echo "$(1): the expected failure is missing, see $(FAST_CASES_DIR)/$(1)/$(FAST_CASE_TEST_$(1)).log"; exit 1; }
 endef
 $(foreach case,$(FAST_CASES),$(eval $(call fast_case_rules,$(case))))
+
+# The take probe must fail on a copy whose room leaves out the entries that the offers write
+# before the pair is staged
+FAST_PROBE_CASE ?= tests/cases/fast_probe/room_old.patch
+
+.PHONY: fast-take-probe-case
+
+fast-take-probe-case: $(FAST_SRC)/design.json $(FAST_PROBE) $(FAST_PROBE_CASE)
+	@rm -rf $(FAST_CASES_DIR)/room_old
+	@mkdir -p $(FAST_CASES_DIR)/room_old
+	@cp -r $(FAST_SRC) $(FAST_CASES_DIR)/room_old/src
+	@patch -p1 -s -d $(FAST_CASES_DIR)/room_old/src < $(FAST_PROBE_CASE)
+	@! $(MAKE) --no-print-directory -f tools/fast_bench.mk fast-take-probe FAST_SRC=$(FAST_CASES_DIR)/room_old/src \
+	  FAST_PROBE_DIR=$(FAST_CASES_DIR)/room_old > $(FAST_CASES_DIR)/room_old/probe.log 2>&1
+	@grep '^probe: port [0-3] took' $(FAST_CASES_DIR)/room_old/errors.log
+	@grep -q '^probe: port [0-3] FAIL, below 95%' $(FAST_CASES_DIR)/room_old/errors.log || \
+	  { echo "fast-take-probe-case: the probe did not fail on room_old"; exit 1; }
+	@echo "fast-take-probe-case: the probe failed on room_old, as it must"
