@@ -866,6 +866,14 @@ the pair after the blocks being staged. Those blocks' own banks are never in tha
 because eight consecutive indices fall in eight different banks. A word taken in a clearing
 cycle is dropped, as before.
 
+The room also counts an occupied entry as free when its bank's offer writes it in one of the
+two cycles before the new pair is staged, since a staging entry written in a cycle may take a
+new block at the end of that cycle. The schedule offers a port's banks in a fixed order (2p+1,
+2p, 2p+3, 2p+2 and so on), so the window works both offers out from the current one. The 1.0
+GHz grade's room looks only at the entries' state a cycle earlier, and at the full take rate
+of ``errors`` its windows took a word in 94.3% of the cycles in which they could. With the
+offers counted, the 1.2 GHz grade's windows take one in every such cycle (run 028).
+
 ==========  =================================  =============================================
 Cycle       1.0 GHz grade                      1.2 GHz grade
 ==========  =================================  =============================================
