@@ -112,9 +112,13 @@ endif
 # of a first sign-off run before their final one. Release 1.0's layouts are then compared
 # with the release, the functional ECO of release 1.1 starts from its top and its layout is
 # compared with release 1.1, release 1.2's top is built again on release 1.0's partition and
-# compared with release 1.2, and release 1.3 is wired from release 1.2's spares.
+# compared with release 1.2, release 1.3 is wired from release 1.2's spares and compared with
+# release 1.3, and release 1.4's top, laid out meanwhile on the partition's views, is signed
+# off with release 1.0's partition under the grade's configuration.
 SIGNOFF_JOBS ?= 8
 ECO_LEVELS   ?= gbx_top
+# Release 1.4's top is laid out beside the earlier releases' steps, on threads of its own
+FAST_LAYOUT_THREADS ?= 4
 signoff:
 	$(MAKE) gbx_port-views
 	$(MAKE) gbx_top-views
@@ -126,6 +130,7 @@ signoff:
 	  fi; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) $(FAST_LEVEL)-layout THREADS=$(FAST_LAYOUT_THREADS) > $(BUILD)/$(FAST_LEVEL)-layout.log 2>&1 & fast=$$!; \
 	$(MAKE) -k -f tools/checks.mk checks || failed="$$failed checks"; \
 	$(MAKE) release-layouts || failed="$$failed release-layouts"; \
 	$(MAKE) $(ECO_LEVEL)-signoff || failed="$$failed $(ECO_LEVEL)"; \
@@ -133,6 +138,10 @@ signoff:
 	$(MAKE) $(LP_LEVEL)-signoff || failed="$$failed $(LP_LEVEL)"; \
 	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.2.sha256 || failed="$$failed release-1.2-layouts"; \
 	$(MAKE) $(MECO_LEVEL)-signoff || failed="$$failed $(MECO_LEVEL)"; \
+	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.3.sha256 || failed="$$failed release-1.3-layouts"; \
+	wait $$fast || failed="$$failed $(FAST_LEVEL)-layout"; \
+	tail -n 20 $(BUILD)/$(FAST_LEVEL)-layout.log; \
+	$(MAKE) fast-signoff || failed="$$failed fast-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Hand-off views of each level for the chip, written from its final layout

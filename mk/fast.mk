@@ -65,28 +65,52 @@ $(FAST_LEVEL)-spares:
 	$(PYTHON) scripts/spare_report.py $(FAST_DIR)/final.def --radius 30 > $(FAST_DIR)/spares.log; \
 	  status=$$?; cat $(FAST_DIR)/spares.log; exit $$status
 
-# Release 1.4's sign-off: the partition, which is release 1.0's routed partition under the
-# grade's configuration, then the top from the floorplan on, a first sign-off run for the
-# parasitics, the timing ECO on them, the full run, the project's own checks on the layout at
-# the grade's period, its spares and bank enables, the equivalence of its final netlist with
-# the patched RTL and the power table. Each step runs even after an earlier one fails, and the
-# target fails at the end.
+# Release 1.4's layout: the top from the floorplan on, a first sign-off run for the parasitics
+# and the timing ECO on them. It needs only the partition's views, so make signoff runs it
+# beside the earlier releases.
+.PHONY: $(FAST_LEVEL)-layout
+$(FAST_LEVEL)-layout:
+	$(MAKE) $(FAST_LEVEL)-final
+	signoff run signoff/$(FAST_LEVEL).toml -j $(SIGNOFF_JOBS) --only parasitics
+	$(MAKE) $(FAST_LEVEL)-eco
+
+# Release 1.4's sign-off on that layout: the full run of the top (its frozen table reads
+# release 1.3's final top), the project's own checks on the layout at the grade's period, its
+# spares and bank enables, the equivalence of its final netlist with the patched RTL, the
+# power table, the take probe and the bench's bad copies, and then the partition, which is
+# release 1.0's routed partition under the grade's configuration. The own checks run beside
+# the partition's sign-off. Each step runs even after an earlier one fails, and the target
+# fails at the end.
 FAST_CHECKS = CHECK_TOP=$(FAST_LEVEL) CHECK_SDC_STEM=constraints/$(FAST_LEVEL)
-.PHONY: $(FAST_LEVEL)-signoff $(FAST_PORT_LEVEL)-signoff
+.PHONY: $(FAST_LEVEL)-signoff $(FAST_LEVEL)-checks $(FAST_PORT_LEVEL)-signoff fast-signoff
 $(FAST_PORT_LEVEL)-signoff: $(FAST_SRC)/design.json
 	signoff run signoff/$(FAST_PORT_LEVEL).toml -j $(SIGNOFF_JOBS) --record
 
-$(FAST_LEVEL)-signoff:
+$(FAST_LEVEL)-checks:
 	@failed=""; \
-	$(MAKE) $(FAST_LEVEL)-final || failed="$$failed layout"; \
-	signoff run signoff/$(FAST_LEVEL).toml -j $(SIGNOFF_JOBS) --only parasitics || failed="$$failed parasitics"; \
-	$(MAKE) $(FAST_LEVEL)-eco || failed="$$failed eco"; \
-	signoff run signoff/$(FAST_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sign-off"; \
 	$(MAKE) -k -f tools/checks.mk checks bank-enable-slack $(FAST_CHECKS) || failed="$$failed checks"; \
+	$(MAKE) $(FAST_LEVEL)-check || failed="$$failed floorplan"; \
 	$(MAKE) $(FAST_LEVEL)-spares || failed="$$failed spares"; \
 	$(MAKE) $(FAST_LEVEL)-equivalence || failed="$$failed equivalence"; \
 	$(MAKE) power-groups POWER_LEVEL=$(FAST_LEVEL) || failed="$$failed power-groups"; \
+	$(MAKE) fast-take-probe fast-take-probe-case || failed="$$failed take-probe"; \
+	$(MAKE) fast-bench-cases || failed="$$failed bench-cases"; \
+	if [ -n "$$failed" ]; then echo "$(FAST_LEVEL)-checks: failed:$$failed"; exit 1; fi
+
+fast-signoff:
+	@failed=""; \
+	signoff run signoff/$(FAST_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed $(FAST_LEVEL)"; \
+	$(MAKE) $(FAST_LEVEL)-checks THREADS=4 > $(FAST_DIR)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) $(FAST_PORT_LEVEL)-signoff || failed="$$failed $(FAST_PORT_LEVEL)"; \
+	wait $$checks || failed="$$failed $(FAST_LEVEL)-checks"; \
+	cat $(FAST_DIR)/checks.log; \
+	if [ -n "$$failed" ]; then echo "fast-signoff: failed:$$failed"; exit 1; fi
+
+$(FAST_LEVEL)-signoff:
+	@failed=""; \
+	$(MAKE) $(FAST_LEVEL)-layout || failed="$$failed layout"; \
+	$(MAKE) fast-signoff || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "$(FAST_LEVEL)-signoff: failed:$$failed"; exit 1; fi
 
-# The grade's bench runs and bad copies
+# Release 1.4's bench, its take probe and its bad copies
 include tools/fast_bench.mk

@@ -80,6 +80,14 @@ step meco-unit-bench make meco-bench
 step meco-bench-cases make meco-bench-cases
 step meco-spare-cases make meco-spare-cases
 
+# Release 1.4's patched copy at 0.833 ns: the lock, design and testbench of both levels, the
+# bench's bad copies, the take probe and its bad copy, and the path classes' bad inputs
+step fast-bench bash -c 'make fast-src && signoff run signoff/gbx_top_fast.toml --only lock,design,bench --out "$0" -j 4' "$logs/fast-bench"
+step fast-port-bench signoff run signoff/gbx_port_fast.toml --only lock,design,bench --out "$logs/fast-port-bench" -j 4
+step fast-bench-cases make fast-bench-cases
+step fast-take-probe make fast-take-probe fast-take-probe-case
+step path-classes-cases make path-classes-cases
+
 # Partition through global placement, with its own checks
 step floorplan-cases make check-cases
 step port-place make gbx_port-place
@@ -94,6 +102,9 @@ step lp-synth make gbx_top_lp-synth
 step lp-early signoff run signoff/gbx_top_lp.toml --early build/gbx_top_lp/synth.v --out "$logs/lp-early" -j 4
 step meco-synth make gbx_top_meco-synth
 step meco-early signoff run signoff/gbx_top_meco.toml --early build/gbx_top_meco/synth.v --out "$logs/meco-early" -j 4
+step fast-port-early signoff run signoff/gbx_port_fast.toml --early build/gbx_port/placed.def --out "$logs/fast-port-early" -j 4
+step fast-synth make gbx_top_fast-synth
+step fast-early signoff run signoff/gbx_top_fast.toml --early build/gbx_top_fast/synth.v --out "$logs/fast-early" -j 4
 
 collect mutants
 
