@@ -190,7 +190,8 @@ define handoff_level
 	mkdir -p $(HANDOFF_DIR)/$(1)/logs
 	cp $(5) $(HANDOFF_DIR)/$(1)/$(2).gds
 	cp $(4) $(HANDOFF_DIR)/$(1)/$(2).v
-	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp $(or $(HANDOFF_SDC_$(1)),constraints/$(2)).func.sdc $(HANDOFF_DIR)/$(1)/$(2).func.sdc
+	cp $(or $(HANDOFF_SDC_$(1)),constraints/$(2)).shift.sdc $(HANDOFF_DIR)/$(1)/$(2).shift.sdc
 	for corner in $(HANDOFF_CORNERS); do cp $(6)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(2)_$$corner.spef || exit 1; done
 	$(call handoff_view,$(2),SS,$(3),$(HANDOFF_DIR)/$(1),$(call HANDOFF_MACROS_$(1),SS),$(6))
 	$(call handoff_view,$(2),TT,$(3),$(HANDOFF_DIR)/$(1),$(call HANDOFF_MACROS_$(1),TT),$(6))
@@ -198,10 +199,12 @@ define handoff_level
 	$(call handoff_check,$(2),$(HANDOFF_DIR)/$(1),$(HANDOFF_CORNERS),$(HANDOFF_LEFS_$(1)),$(call HANDOFF_MACROS_$(1),SS))
 	$(PYTHON) scripts/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) --cell $(2) --database $(3) --netlist $(4) \
 	  --gds $(5) --signoff $(6) --commit $$(git rev-parse --short HEAD) --corners $(HANDOFF_CORNERS) \
-	  --parts $(HANDOFF_PARTS_$(1))
+	  --parts $(HANDOFF_PARTS_$(1)) $(if $(HANDOFF_SDC_$(1)),--sdc $(HANDOFF_SDC_$(1))) \
+	  $(if $(HANDOFF_PARTS_NOTE_$(1)),--parts-note "$(HANDOFF_PARTS_NOTE_$(1))")
 endef
 
-.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_eco-handoff gbx_top_lp-handoff gbx_top_meco-handoff
+.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_eco-handoff gbx_top_lp-handoff gbx_top_meco-handoff \
+  gbx_top_fast-handoff gbx_port_fast-handoff
 handoff: gbx_port-handoff gbx_top-handoff
 ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb),)
 	$(MAKE) --no-print-directory gbx_top_eco-handoff
@@ -218,6 +221,11 @@ ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb),)
 else
 	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb yet, so release 1.3's top is not handed off"
 endif
+ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_fast)/final.odb),)
+	$(MAKE) --no-print-directory gbx_port_fast-handoff gbx_top_fast-handoff
+else
+	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_fast)/final.odb yet, so release 1.4 is not handed off"
+endif
 gbx_top-handoff: gbx_port-handoff
 
 gbx_port-handoff gbx_top-handoff: %-handoff: $(BUILD)/%/final.gds $(BUILD)/%/final.odb
@@ -233,6 +241,44 @@ gbx_top_lp-handoff: $(HANDOFF_LAYOUT_gbx_top_lp)/final.gds $(HANDOFF_LAYOUT_gbx_
 
 gbx_top_meco-handoff: $(HANDOFF_LAYOUT_gbx_top_meco)/final.gds $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
 	$(call handoff_level,gbx_top_meco,gbx_top,$(HANDOFF_LAYOUT_gbx_top_meco)/final.odb,$(HANDOFF_LAYOUT_gbx_top_meco)/final.v,$(HANDOFF_LAYOUT_gbx_top_meco)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_meco))
+
+# Release 1.4's top, built again at the 1.2 GHz grade on release 1.0's partition, with the
+# grade's constraints
+HANDOFF_LAYOUT_gbx_top_fast ?= $(BUILD)/gbx_top_fast
+HANDOFF_SIGNOFF_gbx_top_fast ?= $(BUILD)/signoff/gbx_top_fast
+HANDOFF_MACROS_gbx_top_fast = $(call HANDOFF_MACROS_gbx_top,$(1))
+HANDOFF_LEFS_gbx_top_fast = $(HANDOFF_LEFS_gbx_top)
+HANDOFF_PARTS_gbx_top_fast = gbx_port
+HANDOFF_SDC_gbx_top_fast = constraints/gbx_top_fast
+HANDOFF_PARTS_NOTE_gbx_top_fast = The 1.2 GHz grade's partition (gbx_port_fast) is release 1.0's routed partition under the grade's constraints, so these are release 1.0's partition views; gbx_port_fast holds the grade's partition constraints.
+
+gbx_top_fast-handoff: $(HANDOFF_LAYOUT_gbx_top_fast)/final.gds $(HANDOFF_LAYOUT_gbx_top_fast)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
+	$(call handoff_level,gbx_top_fast,gbx_top,$(HANDOFF_LAYOUT_gbx_top_fast)/final.odb,$(HANDOFF_LAYOUT_gbx_top_fast)/final.v,$(HANDOFF_LAYOUT_gbx_top_fast)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_fast))
+
+# The grade's partition is release 1.0's layout, so its folder holds the grade's constraints
+# and a manifest that names release 1.0's views, after checking that the grade was signed off
+# on that very layout
+gbx_port_fast-handoff: | $(HANDOFF_DIR)/gbx_port/MANIFEST
+	cmp -s $(BUILD)/signoff/gbx_port_fast/layout/final.def $(BUILD)/signoff/gbx_port/layout/final.def || \
+	  { echo "gbx_port_fast-handoff: the grade's sign-off layout is not release 1.0's partition"; exit 1; }
+	rm -rf $(HANDOFF_DIR)/gbx_port_fast
+	mkdir -p $(HANDOFF_DIR)/gbx_port_fast
+	cp constraints/gbx_port_fast.func.sdc $(HANDOFF_DIR)/gbx_port_fast/gbx_port.func.sdc
+	cp constraints/gbx_port_fast.shift.sdc $(HANDOFF_DIR)/gbx_port_fast/gbx_port.shift.sdc
+	{ echo "gbx_port_fast hand-off views"; echo; \
+	  echo "Written by make gbx_port_fast-handoff at commit $$(git rev-parse --short HEAD)."; \
+	  echo "The 1.2 GHz grade's partition is release 1.0's routed partition, signed off under the"; \
+	  echo "grade's constraints on the same layout, so its layout and timing views are release 1.0's,"; \
+	  echo "in ../gbx_port. Only the constraints differ."; echo; \
+	  for mode in func shift; do \
+	    echo "gbx_port.$$mode.sdc"; echo "  source  constraints/gbx_port_fast.$$mode.sdc"; \
+	    echo "  sha256  $$(sha256sum $(HANDOFF_DIR)/gbx_port_fast/gbx_port.$$mode.sdc | cut -d' ' -f1)"; echo; done; \
+	  echo "Release 1.0's views, as they stand in ../gbx_port"; echo; \
+	  for view in $(HANDOFF_DIR)/gbx_port/*.gds $(HANDOFF_DIR)/gbx_port/*.lef $(HANDOFF_DIR)/gbx_port/*.lib \
+	    $(HANDOFF_DIR)/gbx_port/*.spef $(HANDOFF_DIR)/gbx_port/*.v; do \
+	    echo "$$view"; echo "  sha256  $$(sha256sum $$view | cut -d' ' -f1)"; done; \
+	} > $(HANDOFF_DIR)/gbx_port_fast/MANIFEST
+	@echo "$(HANDOFF_DIR)/gbx_port_fast/MANIFEST: release 1.0's partition views with the grade's constraints"
 
 $(HANDOFF_DIR)/gbx_port/MANIFEST:
 	$(MAKE) --no-print-directory gbx_port-handoff

@@ -83,6 +83,9 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--parts", nargs="*", default=[], help="hardened levels inside this one")
+    parser.add_argument("--sdc", default=None,
+                        help="the constraints' path less .MODE.sdc (default: constraints/CELL)")
+    parser.add_argument("--parts-note", default="", help="a sentence on where the partition views come from")
     args = parser.parse_args()
 
     level, folder, corners = args.level, args.folder, args.corners
@@ -122,7 +125,7 @@ def main():
         ))
     for mode, name in (("func", "functional"), ("shift", "scan shift")):
         views.append((
-            f"{cell}.{mode}.sdc", f"constraints/{cell}.{mode}.sdc",
+            f"{cell}.{mode}.sdc", f"{args.sdc or 'constraints/' + cell}.{mode}.sdc",
             f"Copied. Constraints of {name} mode, in ps and fF. It sources the sign-off"
             " helper /opt/signoff/sdc.tcl for at_mean_arrival.",
         ))
@@ -180,6 +183,9 @@ def main():
     if part_views:
         lines.append("Partition views read, as they stand in their own folders")
         lines.append("")
+        if args.parts_note:
+            lines.append(textwrap.fill(args.parts_note, 96))
+            lines.append("")
         for path in part_views:
             lines.append(str(shown(path)))
             lines.append(f"  sha256  {digest(path)}")
