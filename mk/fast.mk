@@ -114,3 +114,11 @@ $(FAST_LEVEL)-signoff:
 
 # Release 1.4's bench, its take probe and its bad copies
 include tools/fast_bench.mk
+
+# The run record's picture: macros, the registered buffer words in green and the hold buffers
+# in red
+.PHONY: $(FAST_LEVEL)-doc-changes
+$(FAST_LEVEL)-doc-changes:
+	$(PICTURE_PYTHON) scripts/eco_picture.py $(FAST_DIR)/final.def \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LEFS_gbx_top))) --mark '^hold' \
+	  --green '^u_core\.u_window[0-9]\.word' --out doc/images/$(FAST_LEVEL)_changes.png
