@@ -6,8 +6,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. Each fault below was shown with a failing case, and the plan
 was changed to the fix given. Rows R1 to R11 come from the first review, rows S1 to S3
 from a second review of the corrected plan, rows R12 to R16 from the review of release
-1.2's plan (bank clock gates and spare cells), and rows R17 to R25 from the review of release
-1.3's plan (the skew alarm as a metal-only change). Runs are named as planned for the testbench.
+1.2's plan (bank clock gates and spare cells), rows R17 to R25 from the review of release
+1.3's plan (the skew alarm as a metal-only change), and rows R26 to R30 from the review of
+release 1.4's plan (the 1.2 GHz grade). Runs are named as planned for the testbench.
 
 .. csv-table::
    :header: "Id", "Failing case", "Severity", "Fix", "Covered by"
@@ -176,3 +177,40 @@ from a second review of the corrected plan, rows R12 to R16 from the review of r
    "R25", "``eco/*.patch`` builds release 1.1's copy, so a new patch there would change releases
    1.1 and 1.2.", "minor", "The patches go in eco/skew_alarm/.", "make signoff compares
    releases 1.0, 1.1 and 1.2's layouts with their digests byte for byte."
+
+   "R26", "The bench's output rate check wants 0.75 words per cycle on each output. At the line
+   rate an output carries 0.781 words per ns, 0.651 words per cycle at 0.833 ns, so 11 of the
+   12 runs fail on correct RTL.", "serious", "Every rate rule is stated per ns: at least 0.75
+   words per ns on each output.", "All twelve runs pass at 0.833 ns in sign-off's bench
+   (signoff/gbx_top_fast.toml), the lowest rate 0.775 words per ns; release 1.3's bench fails
+   every run there. A copy that drops one word in twenty fails skew_fast at 0.742 words per ns
+   (make fast-bench-cases, in CI)."
+   "R27", "The worst flat path was expected across the partition boundary at about -111 ps at
+   0.833 ns, with the buffer word going through the window's decode, parity and staging
+   enables in the cycle that crosses the boundary.", "serious", "Flat timing is measured first
+   and decides the partition's reuse. The write window registers the taken word on the top's
+   side and stages it a cycle later, with the take handshake unchanged.", "Run 027: the
+   boundary class is -34.1 ps flat at SS and the take decision -55.8 ps; the -111 ps came from
+   a reset path bounded to 800 ps, which does not move with the period. fast/rtl.patch; the
+   1.2 GHz pipeline model (make model, no error); every bench run; flat timing across the
+   hierarchy in both modes at SS, TT and FF on the final layouts (make -f tools/checks.mk
+   checks CHECK_TOP=gbx_top_fast, run 028)."
+   "R28", "With 1 ps precision a half period of 0.4165 ns rounds to 416 or 417 ps, so the bench
+   runs at 0.832 or 0.834 ns and a figure from cycles times 0.833 ns reads 3121 or 3129.",
+   "minor", "Core clock edges from a running sum; the figure from simulated time, with the
+   measured mean period printed.", "workload at 0.833 ns: 3125 blocks per us, mean period
+   0.833000 ns. The bench fails a period more than 0.1 ps off, and failed release 1.3's clock,
+   which ran at 0.834 ns."
+   "R29", "A 350 ns skew run would be the thirteenth run, and sign-off's design check allows
+   twelve.", "minor", "The case goes into lock_loss: a jump that leaves 350 ns must align.",
+   "lock_loss at 0.833 ns realigns with 351.74 ns of skew; the copy with the limit left at 400
+   cycles fails it with no alignment within 26,000 ns (make fast-bench-cases)."
+   "R30", "The errors run's full take rate loads the take limit to 97.6% at 1.0 ns but to 81% at
+   0.833 ns, so no run at 1.2 GHz reaches the take limit.", "minor", "The rx period of that
+   step scales with the core period, and each window must take a word in at least 95% of the
+   cycles in which it may.", "errors at 0.833 ns with an rx period of 1.708 ns; a probe bound
+   into the windows counts the takes (sign-off's design check refuses a bench that reaches
+   into the design). Each window took a word in 94.2 to 94.6% of those cycles with the room
+   check of the 1.0 GHz grade (94.3% in release 1.3 at 1.0 ns), and in 100% once the room
+   counts the entries that the offers write before the pair is staged; the copy without that
+   fails the probe (make fast-take-probe fast-take-probe-case, in CI)."

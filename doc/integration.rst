@@ -203,6 +203,55 @@ layout with the checks' bad inputs. It then runs the two proofs and their bad in
 bench's bad copies. ``make release-layouts RELEASE_DIGESTS=runs/release-1.3.sha256`` compares
 a rebuild with the release's digests.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's function, ``ALARM`` bits 0 to 6, the bank clock gates and the spare
+groups included, at the chip's faster grade: ``core_clk`` at 0.833 ns (1.2 GHz), with the rx
+clocks and ``apb_clk`` as before. It takes release 1.3's place with the same ports, pins, pin
+order, outline, keep-out and power pins, and with one partition footprint. The levels are
+``gbx_port_fast`` and ``gbx_top_fast``, signed off in ``signoff/gbx_port_fast.toml`` and
+``signoff/gbx_top_fast.toml`` on their locked limits, and the changes are the patches in
+``fast/``, applied after release 1.3's.
+
+What the chip must give:
+
+* ``core_clk`` at 0.833 ns or slower, with the same tree targets as before: 100 ps of skew and
+  600 ps of insertion across the top, the SRAMs and the partitions.
+* The rx clocks, ``apb_clk``, ``test_clk``, every port budget and the ``shift`` mode are
+  unchanged, and so are the resets and scan chains.
+
+What changes at the ports is given in the interface specification, section 1.2 GHz grade. In
+short, every block reaches the outputs one core cycle later than in the 1.0 GHz grade's
+pipeline, since the write window registers the buffer word before staging it, and each
+``outj_valid`` is high in about 65% of core cycles, since the line rate is now 0.651 words
+per cycle. The skew window is 480 core cycles, 400 ns as before, so ``ALARM`` bit 6 means the
+same in both grades.
+
+The partition is release 1.0's routed partition. Run 027 timed release 1.0's partition and
+release 1.3's top at 0.833 ns on sign-off's extraction, and set the partition's share of a
+``core_clk`` boundary path to 250 ps, the top's to 433 ps and 150 ps between the levels. The
+partition passes alone on that split, and the linked levels pass flat, so the chip keeps one
+partition layout for both grades. Its views are release 1.0's, and only its constraints
+differ (``constraints/gbx_port_fast.*.sdc``, with 0.583 ns outside every ``core_clk`` port).
+
+The top is built again from the floorplan on, as release 1.2's was, on the grade's
+constraints (run 028). Its spare groups, bank clock gates and ``ALARM`` logic are synthesized
+afresh, so its spares are not release 1.2's. The frozen check of its configuration keeps the
+ports, pins, pin order and outline of release 1.3's top.
+
+The views to use are ``build/handoff/gbx_top_fast/`` for the top, with the cell name
+``gbx_top``, and ``build/handoff/gbx_port/`` for the partition, whose grade folder
+``build/handoff/gbx_port_fast/`` holds the grade's partition constraints and a manifest that
+names release 1.0's views (``make handoff``).
+
+Power on the workload is 80.7 mW against release 1.3's 77.7 mW, an estimate on the SRAMs'
+typical view; the grade has no power goal. The SRAMs' clock pins take about the same, since
+each bank is clocked in fewer of the faster cycles, and the top's clock tree, registers and
+logic take 20% to 33% more. The partitions count with their own run at 1.0 GHz, so their
+share is low for this grade. The table by group is in run 028. Static IR drop is 1.79% of
+the 2.0% at the top.
+
 Hand-off views
 ==============
 

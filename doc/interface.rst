@@ -270,7 +270,7 @@ between two polls, or one more error on a saturated counter. Its bits are set on
 * bit 5 at every parity error that a ``PARITY_ERRk`` counts, in any bank, also once that
   counter has saturated
 * bit 6 (release 1.3) whenever the aligner gives up an attempt because its skew timer has
-  reached the 400-cycle limit and not every port has started, also when a lock loss or a
+  reached the 400-cycle limit (480 cycles in the 1.2 GHz grade) and not every port has started, also when a lock loss or a
   fault comes in the same cycle. An attempt dropped for a lock loss or a fault before the
   limit, and the loss of an alignment once reached, do not set it. The bit is set two core
   cycles after the cycle of the abandon.
@@ -451,3 +451,23 @@ Requests that meet
        multiframe lock, or five misses drop frame lock. Alignment then drops. Output words
        between the slip and the drop are not defined.
      - ``lock_loss``
+
+1.2 GHz grade
+=============
+
+Release 1.4 runs ``core_clk`` at 0.833 ns. The ports, pins, widths, the other clocks and every
+handshake are as above. Three things differ at the ports, each in core cycles:
+
+* The skew window is 480 core cycles, the same 400 ns as the 1.0 GHz grade's 400 cycles, so
+  ``ALARM`` bit 6 sets when the last multiframe start comes more than 480 core cycles after the
+  first.
+* The write window registers each buffer word before it stages the word's blocks, so every
+  block reaches the outputs one core cycle later than in the 1.0 GHz grade's pipeline, for
+  every port alike. The partition's handshake and its take rate of one word every other cycle
+  do not change.
+* The outputs carry the same line rate, 0.781 words per ns each, which is 0.651 words per core
+  cycle. Each ``outj_valid`` is therefore high in about 65% of core cycles, against 78% at 1.0
+  GHz.
+
+The status limit stays 256 core cycles, 213 ns, against status reads of 16 to 19 ns.
+

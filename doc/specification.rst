@@ -834,10 +834,11 @@ Floorplan
 ---------
 
 The grade's top is built again in release 1.3's outline, with the same partition, SRAM
-columns, channels and keep-out. The registered buffer words add 608 flops in channel W, and
-the synthesis at 0.833 ns picks larger and faster cells, so the top starts at 57% utilization
-in place of 53% (56.6% on the first layout, run 028). The floorplan check holds this level to
-57%.
+columns, channels and keep-out. The registered buffer words add 560 flops in channel W (144
+in windows 0 and 2, which feed the overhead queues, and 136 in windows 1 and 3, since
+synthesis leaves out the bits that nothing reads), and the synthesis at 0.833 ns picks larger
+and faster cells, so the top starts at 57% utilization in place of 53% (56.6% on the first
+layout, run 028). The floorplan check holds this level to 57%.
 
 Aligner window
 --------------
@@ -898,9 +899,11 @@ traffic step. The throughput figure of this grade is ``FIGURE blocks_per_us N``:
 delivered on both outputs (overhead and pad included) per microsecond of simulated core time,
 from the first output word after alignment over a window long enough that a burst of four
 blocks at either end moves it by less than 0.25, with every port at its nominal rate, rounded
-to the nearest whole number. The goal is 3125. The figure is computed from simulated time, and
-the run prints the mean core period that it measured beside it, because a period that is off
-by 1 ps moves the figure by about 4.
+to the nearest whole number. The goal is 3125. The figure is computed from simulated time, so
+it follows the line and not the core clock. A figure counted in core cycles and scaled by
+0.833 ns would read about 4 blocks per us off with a clock 1 ps off its period, so the run
+prints the mean core period that it measured beside the figure and fails one more than 0.1 ps
+off.
 
 Verification plan
 =================
@@ -916,7 +919,8 @@ overrides no parameter. Overhead spacing is shortened through ``OH_REPEAT`` (mos
 = 1 or 2, a multiframe of 3.6 us or 6.9 us). The three skew runs, which are the sustained test
 of the deliverables, each end under 50,000 core cycles. The workload run measures its figure
 over 2,400 periods of 64 cycles (153,600 cycles), so that the latency of the first word moves
-the rounded figure by less than half a block per thousand cycles.
+the rounded figure by less than half a block per thousand cycles. In the 1.2 GHz grade it
+measures 2,000 periods of 64 ns (128 us) instead (section 1.2 GHz grade).
 
 Bench runs
 ----------
