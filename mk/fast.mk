@@ -81,7 +81,7 @@ $(FAST_LEVEL)-layout:
 # release 1.0's routed partition under the grade's configuration. The own checks run beside
 # the partition's sign-off. Each step runs even after an earlier one fails, and the target
 # fails at the end.
-FAST_CHECKS = CHECK_TOP=$(FAST_LEVEL) CHECK_SDC_STEM=constraints/$(FAST_LEVEL)
+FAST_CHECKS = CHECK_TOP=$(FAST_LEVEL) CHECK_SDC_STEM=constraints/$(FAST_LEVEL) CORNERS="SS TT FF"
 .PHONY: $(FAST_LEVEL)-signoff $(FAST_LEVEL)-checks $(FAST_PORT_LEVEL)-signoff fast-signoff
 $(FAST_PORT_LEVEL)-signoff: $(FAST_SRC)/design.json
 	signoff run signoff/$(FAST_PORT_LEVEL).toml -j $(SIGNOFF_JOBS) --record
