@@ -67,6 +67,10 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 026-meco-equivalence-two-proofs     gbx_top   sign-off 1.3  +78.6        0         +10.1      n/r             0    5048
 027-fast-grade-measurement          gbx_top   STA (15)      -95.7        n/r       +10.1      n/r             n/a  n/r
 027-fast-grade-measurement          gbx_port  STA (15)      +38.3        0         +13.1      n/r             n/a  n/r
+028-fast-grade-top                  gbx_top   clock tree    +23.1        0         -95.2      n/a             n/a  n/r
+028-fast-grade-top                  gbx_top   clock tree    +27.9        0         +13.4      n/a             n/a  n/r
+028-fast-grade-top                  gbx_top   routed (16)   +77.8        0         -21.6      n/r             0    n/r
+028-fast-grade-top                  gbx_top   sign-off 1.4  +65.4        0         +10.2      n/r             0    5396
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -116,7 +120,12 @@ layout.
 top's row) and of release 1.0's partition alone at 0.833 ns, on sign-off's extraction, worst
 over both modes and the three corners. The top fails setup at SS only, on 86 endpoints.
 
+(16) Sign-off of release 1.4's second layout before its timing ECO, with the grade's testbench not yet in:
+hold missed in shift only, at FF on 33 endpoints. The next row is the third layout, of the
+final RTL, after the ECO, on the working build.
+
 The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
 (``signoff/gbx_top_eco.toml``), the row marked sign-off 1.2 release 1.2's
-(``signoff/gbx_top_lp.toml``), and the rows marked sign-off 1.3 release 1.3's
-(``signoff/gbx_top_meco.toml``).
+(``signoff/gbx_top_lp.toml``), the rows marked sign-off 1.3 release 1.3's
+(``signoff/gbx_top_meco.toml``), and the rows marked sign-off 1.4 release 1.4's
+(``signoff/gbx_top_fast.toml`` and ``signoff/gbx_port_fast.toml``).
