@@ -100,13 +100,14 @@ rtl check, points on random cycles   91 of 19,846      28 of 21,538      n/a
 
 The project's own checks all passed on it (``make gbx_top_fast-checks``):
 
-* flat timing with the four partitions, both modes at SS and FF: setup +7.0 ps at SS in
-  ``func`` and +244.3 ps at FF, hold +10.2 ps at FF and +36.8 ps at SS. The worst flat setup
+* flat timing with the four partitions, both modes at SS, TT and FF: setup +7.0 ps at SS in
+  ``func``, +188.1 ps at TT and +244.3 ps at FF, hold +10.2 ps at FF, +20.6 ps at TT and
+  +36.8 ps at SS (TT run on its own after the others). The worst flat setup
   path is the core reset into ``u_port3``'s reset pipeline, bounded to 800 ps from the pin with
   the clock's mean arrival counted in; the worst ``core_clk`` boundary path is +66.4 ps.
 * ``core_clk`` across the hierarchy 65.5 ps of skew and 422.3 ps of insertion at SS; the rx
   trees 16.3 ps and 250 to 256 ps.
-* test clock gap +5.6 to +16.8 ps at SS and +16.1 to +27.2 ps at FF.
+* test clock gap +5.6 to +16.8 ps at SS, +11.7 to +22.8 ps at TT and +16.1 to +27.2 ps at FF.
 * SLVT 2.6% of the top's cells and 1.2% of the design's.
 * scan shift through every chain and the four-state reset with the ALARM read, at the grade's
   core period.
@@ -143,4 +144,4 @@ release 1.3): the partitions' views have no check at their reset pins, so the to
 never sees its share of that path, and only the flat check does.
 
 Not run on the working build: the partition's whole sign-off (its bench, coverage, mutants
-and gate-level groups passed), flat timing at TT, and the hand-off views.
+and gate-level groups passed), and the hand-off views.
