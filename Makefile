@@ -141,6 +141,7 @@ signoff:
 	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.3.sha256 || failed="$$failed release-1.3-layouts"; \
 	wait $$fast || failed="$$failed $(FAST_LEVEL)-layout"; \
 	tail -n 20 $(BUILD)/$(FAST_LEVEL)-layout.log; \
+	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.4.sha256 || failed="$$failed release-1.4-layouts"; \
 	$(MAKE) fast-signoff || failed="$$failed fast-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
