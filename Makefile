@@ -222,10 +222,10 @@ ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb),)
 else
 	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb yet, so release 1.3's top is not handed off"
 endif
-ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_fast)/final.odb),)
+ifneq ($(wildcard $(BUILD)/gbx_top_fast/final.odb),)
 	$(MAKE) --no-print-directory gbx_port_fast-handoff gbx_top_fast-handoff
 else
-	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_fast)/final.odb yet, so release 1.4 is not handed off"
+	@echo "handoff: no $(BUILD)/gbx_top_fast/final.odb yet, so release 1.4 is not handed off"
 endif
 gbx_top-handoff: gbx_port-handoff
 

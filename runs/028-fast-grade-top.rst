@@ -143,5 +143,28 @@ The flat reset path is the one figure that moved against the earlier tops (+54.2
 release 1.3): the partitions' views have no check at their reset pins, so the top's repair
 never sees its share of that path, and only the flat check does.
 
+Clean rebuild
+-------------
+
+``make signoff`` in a clean clone of commit 5434268, with an empty home folder and 8 threads,
+took 158 minutes and ended with no step failed. It rebuilt and signed off releases 1.0 to 1.3
+as before (SIGNOFF PASS for ``gbx_port``, ``gbx_top``, ``gbx_top_eco``, ``gbx_top_lp`` and
+``gbx_top_meco``, RELEASE LAYOUTS PASS against the digests of releases 1.0 to 1.3, every own
+check and bad input as before), while it laid out release 1.4's top on 4 threads beside them.
+That top's final DEF and netlist came out byte for byte those of the working build's third
+layout (``runs/release-1.4.sha256``). Then:
+
+* ``gbx_top_fast``: SIGNOFF PASS, 30 passed, recorded (setup +65.4 ps, hold +10.2 ps, power
+  80.68 mW, IR drop 1.79%, throughput 3125 blocks per us).
+* ``gbx_port_fast``, release 1.0's partition on the grade's constraints: SIGNOFF PASS, 27
+  passed, recorded (setup +40.3 ps, hold +13.2 ps, coverage 100% and 100%, mutants 29 of 30
+  and 20 of 20).
+* the grade's own checks, beside the partition's sign-off: flat timing, trees, Gray buses and
+  test clock gap at SS and FF, SLVT share, scan shift, four-state reset, bank enables, the
+  floorplan check, spare reach, the equivalence of the final netlist with the patched RTL
+  (EQUIVALENT), the power table, the take probe and its bad copy, and the bench's three bad
+  copies, all as on the working build. Commit 5434268 ran the flat and tree checks at SS and FF
+  only; the same checks at TT were run after it in the same clone (below).
+
 Not run on the working build: the partition's whole sign-off (its bench, coverage, mutants
 and gate-level groups passed), and the hand-off views.

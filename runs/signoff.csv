@@ -13,6 +13,20 @@ gbx_port,setup_slack_ns,0.140261
 gbx_port,synth_cells,8904
 gbx_port,timed_endpoints,15513
 gbx_port,wire_length_um,66927.6
+gbx_port_fast,bench_cycles,30944
+gbx_port_fast,cell_area_um2,2252.93
+gbx_port_fast,core_area_um2,3319.88
+gbx_port_fast,die_area_um2,3380.8
+gbx_port_fast,excepted_endpoints,474
+gbx_port_fast,exceptions,16
+gbx_port_fast,hold_slack_ns,0.013155
+gbx_port_fast,max_delays_ns,0.8
+gbx_port_fast,period_ns,0.833
+gbx_port_fast,power_mw,2.25259
+gbx_port_fast,setup_slack_ns,0.040261
+gbx_port_fast,synth_cells,8904
+gbx_port_fast,timed_endpoints,15513
+gbx_port_fast,wire_length_um,66927.6
 gbx_top,bench_blocks_per_kcycle,3125
 gbx_top,bench_cycles,162398
 gbx_top,cell_area_um2,4838.81
@@ -43,6 +57,21 @@ gbx_top_eco,setup_slack_ns,0.058695
 gbx_top_eco,synth_cells,23236
 gbx_top_eco,timed_endpoints,27585
 gbx_top_eco,wire_length_um,428992
+gbx_top_fast,bench_blocks_per_us,3125
+gbx_top_fast,bench_cycles,164220
+gbx_top_fast,cell_area_um2,5395.56
+gbx_top_fast,core_area_um2,27960.6
+gbx_top_fast,die_area_um2,28079.1
+gbx_top_fast,excepted_endpoints,204
+gbx_top_fast,exceptions,12
+gbx_top_fast,hold_slack_ns,0.01017
+gbx_top_fast,max_delays_ns,0.8
+gbx_top_fast,period_ns,0.833
+gbx_top_fast,power_mw,80.6817
+gbx_top_fast,setup_slack_ns,0.065445
+gbx_top_fast,synth_cells,24629
+gbx_top_fast,timed_endpoints,29865
+gbx_top_fast,wire_length_um,459195
 gbx_top_lp,bench_blocks_per_kcycle,3125
 gbx_top_lp,bench_cycles,162398
 gbx_top_lp,cell_area_um2,5048.31
