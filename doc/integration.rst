@@ -240,6 +240,15 @@ constraints (run 028). Its spare groups, bank clock gates and ``ALARM`` logic ar
 afresh, so its spares are not release 1.2's. The frozen check of its configuration keeps the
 ports, pins, pin order and outline of release 1.3's top.
 
+Release 1.4's layout was built by commit 5434268, and later commits add documents and the
+comparison with its layout digests (``runs/release-1.4.sha256``). ``make signoff`` in a clean
+clone of that commit took 158 minutes on 8 threads, with no step failed. It rebuilt releases
+1.0 to 1.3 with their layouts byte for byte as recorded, laid out the grade's top beside them,
+and gave SIGNOFF PASS for ``gbx_top_fast`` (30 passed) and ``gbx_port_fast`` (27 passed) in
+both modes at SS, TT and FF, with the grade's own checks passing. The release runs then gave
+SIGNOFF PASS for ``gbx_top_fast`` (31 passed, record 17 of 17) and ``gbx_port_fast`` (28 passed) on
+the same layouts, and ``make handoff`` wrote the grade's views with HANDOFF VIEWS PASS.
+
 The views to use are ``build/handoff/gbx_top_fast/`` for the top, with the cell name
 ``gbx_top``, and ``build/handoff/gbx_port/`` for the partition, whose grade folder
 ``build/handoff/gbx_port_fast/`` holds the grade's partition constraints and a manifest that
@@ -925,3 +934,18 @@ the mean. Timed alone, the top takes one of its own registers; linked with the p
 one of theirs, which arrives about 24 ps later at FF. The ECO stage holds the outputs 30 ps
 longer than the constraints ask for that reason, and flat timing meets them with 8.2 ps at
 FF. A chip that times the macro with its views sees the top's reference.
+
+In release 1.4 the worst flat setup path is the core reset from its pin into ``u_port3``'s reset
+pipeline, at +7.0 ps of the 800 ps bound at SS (run 028), against +54.2 ps in release 1.3. The
+partition's views carry no timing check at their reset pins, so the top's repair never sees
+its share of this path and only the flat check does. A top built again must run that check, or
+bound its share at the partition pins in its constraints.
+
+In release 1.4 the take count of the write windows at the full take rate (at least 95% of the
+cycles in which they may take) is made by a probe bound into the windows beside sign-off's
+testbench, since sign-off refuses a testbench that reaches into the design
+(``make fast-take-probe``). The earlier releases' windows take in 94.3% of those cycles.
+
+In release 1.4 the partitions count in the top's power with their own run at 1.0 GHz, so the
+partitions' share of the 80.7 mW is low for the grade.
+

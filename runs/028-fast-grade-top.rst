@@ -164,7 +164,18 @@ layout (``runs/release-1.4.sha256``). Then:
   floorplan check, spare reach, the equivalence of the final netlist with the patched RTL
   (EQUIVALENT), the power table, the take probe and its bad copy, and the bench's three bad
   copies, all as on the working build. Commit 5434268 ran the flat and tree checks at SS and FF
-  only; the same checks at TT were run after it in the same clone (below).
+  only; the same checks at TT were run after it in the same clone and passed (flat timing in
+  both modes, ``core_clk`` and rx trees, test clock gap).
 
-Not run on the working build: the partition's whole sign-off (its bench, coverage, mutants
-and gate-level groups passed), and the hand-off views.
+In the same clone, ``signoff run --release`` gave SIGNOFF PASS for ``gbx_top_fast`` (31
+passed, record 17 of 17) and for ``gbx_port_fast`` (28 passed), and ``make handoff`` wrote the
+views of releases 1.0 to 1.3 with HANDOFF VIEWS PASS for all five levels. It skipped release
+1.4, because its test read a variable set further down the makefile (mended since), and
+``make gbx_port_fast-handoff gbx_top_fast-handoff`` then wrote the grade's views with HANDOFF
+VIEWS PASS for ``gbx_top_fast`` and the partition folder's manifest of release 1.0's views.
+
+Listed weaknesses: the flat reset path's +7.0 ps (the partition's views carry no check at its
+reset pins, so the top's repair never sees it); the take probe stands beside sign-off's bench;
+the partitions' power counts at 1.0 GHz activity. An attempt to bound the top's share of the
+reset path at the partition pins (590 ps) gave a layout whose global-route estimate missed
+setup by 145 ps on the core reset pipeline, so it was not taken.

@@ -71,6 +71,8 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 028-fast-grade-top                  gbx_top   clock tree    +27.9        0         +13.4      n/a             n/a  n/r
 028-fast-grade-top                  gbx_top   routed (16)   +77.8        0         -21.6      n/r             0    n/r
 028-fast-grade-top                  gbx_top   sign-off 1.4  +65.4        0         +10.2      n/r             0    5396
+028-fast-grade-top                  gbx_top   sign-off 1.4  +65.4        0         +10.2      n/r             0    5396
+028-fast-grade-top                  gbx_port  sign-off 1.4  +40.3        0         +13.2      n/r             0    2253
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -122,7 +124,9 @@ over both modes and the three corners. The top fails setup at SS only, on 86 end
 
 (16) Sign-off of release 1.4's second layout before its timing ECO, with the grade's testbench not yet in:
 hold missed in shift only, at FF on 33 endpoints. The next row is the third layout, of the
-final RTL, after the ECO, on the working build.
+final RTL, after the ECO, on the working build, and the two after it the clean rebuild of
+commit 5434268 (the same top, byte for byte, and release 1.0's partition on the grade's
+constraints).
 
 The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
 (``signoff/gbx_top_eco.toml``), the row marked sign-off 1.2 release 1.2's

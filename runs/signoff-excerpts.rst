@@ -238,3 +238,88 @@ Release 1.3's top (runs 025 and 026), ``signoff run signoff/gbx_top_meco.toml --
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS gbx_top_meco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.4
+-----------
+
+Release 1.4's top (run 028), ``signoff run signoff/gbx_top_fast.toml --release -j 8 --out
+build/release_top_fast`` in a clean clone of commit 5434268 after ``make signoff``:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  grid         7 of 7 items passed, 31 s
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  structure    6 of 6 items passed, 72 s
+   PASS  frozen       4 of 4 items passed, 129 s
+   PASS  design       14 of 14 items passed, 130 s
+   PASS  macros       11 of 11 items passed, 206 s
+   PASS  parasitics   3 of 3 items passed, 224 s
+   PASS  equiv        6 of 6 items passed, 228 s
+   PASS  electrical   13 of 13 items passed, 228 s
+   PASS  slack        39 of 39 items passed, 229 s
+   PASS  corners      11 of 11 items passed, 229 s
+   PASS  crossings    8 of 8 items passed, 269 s
+   PASS  lvs          7 of 7 items passed, 341 s
+   PASS  routing      5 of 5 items passed, 363 s
+   PASS  bench        21 of 21 items passed, 654 s
+   PASS  clocks       13 of 13 items passed, 689 s
+   PASS  constrained  19 of 19 items passed, 689 s
+   PASS  exceptions   3 of 3 items passed, 689 s
+   PASS  sdc          28 of 28 items passed, 689 s
+   PASS  rtl          7 of 7 items passed, 697 s
+   PASS  power        8 of 8 items passed, 698 s
+   PASS  coverage     3 of 3 items passed, 700 s
+   PASS  ir           2 of 2 items passed, 731 s
+   PASS  gatesim      24 of 24 items passed, 871 s
+   PASS  drc          3 of 3 items passed, 991 s
+   PASS  mutants      2 of 2 items passed, 1110 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gbx_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.4's partition, release 1.0's layout on the grade's constraints, ``signoff run
+signoff/gbx_port_fast.toml --release -j 8 --out build/release_port_fast`` in the same clone:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 6 s
+   PASS  grid         7 of 7 items passed, 12 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  structure    6 of 6 items passed, 22 s
+   PASS  design       14 of 14 items passed, 29 s
+   PASS  equiv        5 of 5 items passed, 38 s
+   PASS  lvs          7 of 7 items passed, 50 s
+   PASS  rtl          5 of 5 items passed, 63 s
+   PASS  parasitics   3 of 3 items passed, 83 s
+   PASS  electrical   13 of 13 items passed, 83 s
+   PASS  slack        33 of 33 items passed, 83 s
+   PASS  corners      11 of 11 items passed, 83 s
+   PASS  routing      5 of 5 items passed, 116 s
+   PASS  bench        16 of 16 items passed, 213 s
+   PASS  power        4 of 4 items passed, 216 s
+   PASS  coverage     3 of 3 items passed, 223 s
+   PASS  clocks       16 of 16 items passed, 232 s
+   PASS  constrained  19 of 19 items passed, 232 s
+   PASS  exceptions   3 of 3 items passed, 232 s
+   PASS  sdc          23 of 23 items passed, 232 s
+   PASS  crossings    11 of 11 items passed, 243 s
+   PASS  ir           2 of 2 items passed, 259 s
+   PASS  gatesim      24 of 24 items passed, 292 s
+   PASS  drc          3 of 3 items passed, 320 s
+   PASS  mutants      2 of 2 items passed, 360 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gbx_port_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
