@@ -6,6 +6,11 @@ PYTHON ?= python3
 
 RTL_FILES = rtl/gbx_pkg.sv $(filter-out rtl/gbx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# From release 1.5 the partition is built from the 1.0 GHz top's patched copy, which carries
+# the fixes in fix/ after every release's patches (mk/meco.mk)
+MECO_SRC = $(BUILD)/gbx_top_meco/src
+PORT_RTL_FILES = $(patsubst rtl/%,$(MECO_SRC)/rtl/%,$(RTL_FILES))
+
 SDC_gbx_port ?= constraints/gbx_port.func.sdc
 SDC_gbx_top  ?= constraints/gbx_top.func.sdc
 
@@ -18,7 +23,7 @@ all: place
 
 include tools/flow.mk
 
-$(eval $(call synth_rules,gbx_port,,))
+$(eval $(call synth_rules,gbx_port,,,,$(PORT_RTL_FILES)))
 $(eval $(call synth_rules,gbx_top,$(BUILD)/gbx_port/gbx_port_slow.lib,gbx_port))
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call pnr_rules,$(level))))

@@ -14,12 +14,12 @@ FAST_PERIOD     = 0.833
 fast-src: $(FAST_SRC)/design.json
 
 # The copy's design descriptions carry the grade's core period, constraints and figure
-$(FAST_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) design.json \
+$(FAST_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) $(FIX_PATCHES) design.json \
   designs/gbx_port.json $(ECO_SOURCES) scripts/eco_design.py
 	rm -rf $(FAST_SRC)
 	mkdir -p $(FAST_SRC)
 	cp -r rtl tb model $(FAST_SRC)/
-	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES); do \
+	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) $(FIX_PATCHES); do \
 	  patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py designs/gbx_port.json $(FAST_SRC) --period core_clk=$(FAST_PERIOD) \
 	  --sdc constraints/gbx_port_fast.func.sdc --unchanged > $(FAST_SRC)/gbx_port.json.tmp

@@ -5,22 +5,25 @@
 
 MECO_LEVEL   = gbx_top_meco
 MECO_DIR     = $(BUILD)/$(MECO_LEVEL)
-MECO_SRC     = $(MECO_DIR)/src
 MECO_PATCHES = $(sort $(wildcard eco/skew_alarm/*.patch))
+FIX_PATCHES  = $(sort $(wildcard fix/*.patch))
 MECO_RTL_FILES = $(patsubst rtl/%,$(MECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: meco-src
 meco-src: $(MECO_SRC)/design.json
 
-$(MECO_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) design.json $(ECO_SOURCES) scripts/eco_design.py
+$(MECO_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FIX_PATCHES) design.json designs/gbx_port.json \
+  $(ECO_SOURCES) scripts/eco_design.py
 	rm -rf $(MECO_SRC)
 	mkdir -p $(MECO_SRC)
 	cp -r rtl tb model $(MECO_SRC)/
-	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES); do patch -p1 -s -d $(MECO_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FIX_PATCHES); do patch -p1 -s -d $(MECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py designs/gbx_port.json $(MECO_SRC) > $(MECO_SRC)/gbx_port.json.tmp
+	mv $(MECO_SRC)/gbx_port.json.tmp $(MECO_SRC)/gbx_port.json
 	$(PYTHON) scripts/eco_design.py design.json $(MECO_SRC) > $@.tmp
 	mv $@.tmp $@
 
-$(MECO_RTL_FILES): $(MECO_SRC)/design.json ;
+$(MECO_SRC)/gbx_port.json $(MECO_RTL_FILES): $(MECO_SRC)/design.json ;
 
 # The patched RTL synthesized as the reference for sign-off's equivalence of the final netlist,
 # and for the stages that guide the project's own; the layout itself is not built from it.

@@ -1,5 +1,5 @@
 include = "signoff/gbx_port.limits.toml"
-design = "designs/gbx_port.json"
+design = "build/gbx_top_meco/src/gbx_port.json"
 
 [files]
 synth = "build/gbx_port/synth.v"
@@ -21,20 +21,20 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.075]
 
-# The top's bench runs the partition as u_port0 beside the store, whose SRAMs need the model
+# The 1.0 GHz top's bench runs the partition as u_port0 beside the store, whose SRAMs need the model
 [[extra_bench]]
 top = "gbx_tb"
-files = ["rtl/clock_mux.sv", "rtl/sram_256x34.sv", "rtl/gbx_bank_schedule.sv", "rtl/gbx_aligner.sv",
-         "rtl/gbx_write_window.sv", "rtl/gbx_block_store.sv", "rtl/gbx_reader.sv", "rtl/gbx_oh_rebuild.sv",
-         "rtl/gbx_core.sv", "rtl/gbx_regfile.sv", "rtl/gbx_apb_bridge.sv", "rtl/gbx_top.sv",
-         "model/gbx_model_pkg.sv", "tb/gbx_bench_pkg.sv", "tb/gbx_tb.sv"]
+files = ["rtl/clock_mux.sv", "rtl/sram_256x34.sv", "rtl/gbx_bank_schedule.sv", "build/gbx_top_meco/src/rtl/gbx_aligner.sv",
+         "rtl/gbx_write_window.sv", "build/gbx_top_meco/src/rtl/gbx_block_store.sv", "rtl/gbx_reader.sv", "rtl/gbx_oh_rebuild.sv",
+         "build/gbx_top_meco/src/rtl/gbx_core.sv", "build/gbx_top_meco/src/rtl/gbx_regfile.sv", "rtl/gbx_apb_bridge.sv", "build/gbx_top_meco/src/rtl/gbx_top.sv",
+         "build/gbx_top_meco/src/model/gbx_model_pkg.sv", "build/gbx_top_meco/src/tb/gbx_bench_pkg.sv", "build/gbx_top_meco/src/tb/gbx_tb.sv"]
 plusargs = ["+test=traffic", "+test=workload", "+test=skew_fast", "+test=skew_slow", "+test=skew_split",
             "+test=rx_reset", "+test=core_reset", "+test=apb_reset", "+test=calendar", "+test=errors",
             "+test=lock_loss", "+test=clock_stop"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/models/fakeram7_256x34.sv"]
+model = ["build/gbx_top_meco/src/tb/models/fakeram7_256x34.sv"]
 
 # Partition budgets: the top's PCS budget plus its port strip, and the partition's 0.35 ns
 # share of each core_clk boundary path
@@ -89,15 +89,15 @@ reason = "buffer words, read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status.read_data"]
-to = ["stat_rdata"]
-reason = "status data, held while the answer is high and taken once it has crossed"
+from = ["u_status.read_data", "u_status.read_address", "u_status.read_tag"]
+to = ["stat_rdata", "stat_ack", "stat_req_q", "stat_stale"]
+reason = "status data and the address and tag it was fetched for, held while the answer is high and compared once it has crossed"
 
 [[crossing]]
 scheme = "qualified"
-from = ["stat_addr_q"]
-to = ["u_status.address_q"]
-reason = "status address, held by the top while the request is high and taken after it has crossed"
+from = ["stat_addr_q", "stat_tag_q"]
+to = ["u_status.address_q", "u_status.tag_q"]
+reason = "status address and tag, held while the request is high and taken after it has crossed"
 
 [[crossing]]
 scheme = "qualified"

@@ -90,15 +90,15 @@ reason = "buffer words, read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status.read_data"]
-to = ["stat_rdata"]
-reason = "status data, held while the answer is high and taken once it has crossed"
+from = ["u_status.read_data", "u_status.read_address", "u_status.read_tag"]
+to = ["stat_rdata", "stat_ack", "stat_req_q", "stat_stale"]
+reason = "status data and the address and tag it was fetched for, held while the answer is high and compared once it has crossed"
 
 [[crossing]]
 scheme = "qualified"
-from = ["stat_addr_q"]
-to = ["u_status.address_q"]
-reason = "status address, held by the top while the request is high and taken after it has crossed"
+from = ["stat_addr_q", "stat_tag_q"]
+to = ["u_status.address_q", "u_status.tag_q"]
+reason = "status address and tag, held while the request is high and taken after it has crossed"
 
 [[crossing]]
 scheme = "qualified"
