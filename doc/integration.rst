@@ -216,8 +216,9 @@ order, outline, keep-out and power pins, and with one partition footprint. The l
 
 What the chip must give:
 
-* ``core_clk`` at 0.833 ns or slower, with the same tree targets as before: 100 ps of skew and
-  600 ps of insertion across the top, the SRAMs and the partitions.
+* ``core_clk`` between 0.833 ns and 1.0 ns, so that the 480-cycle window stays within the
+  store. Its tree has the same targets as before, 100 ps of skew and 600 ps of insertion
+  across the top, the SRAMs and the partitions.
 * The rx clocks, ``apb_clk``, ``test_clk``, every port budget and the ``shift`` mode are
   unchanged, and so are the resets and scan chains.
 
@@ -769,6 +770,9 @@ straight through.
 ``core_rst_n`` must stay low for at least 30 ns (three ``apb_clk`` periods). A shorter pulse
 can let the register file see a request again after the reset and repeat a write.
 
+``apb_rst_n`` must stay low for at least one ``apb_clk`` period (10 ns). A shorter pulse can
+let the first transfer after it take the answer of the transfer that the reset cut.
+
 .. list-table:: One reset alone (the specification, section Reset of one domain, and the interface document, sections Resets and Requests that meet)
    :header-rows: 1
    :widths: 13 45 42
@@ -779,12 +783,13 @@ can let the register file see a request again after the reset and repeat a write
    * - ``rx_rst_n_N``
      - Port N loses lock and clears its counters and extracted overhead, drops PCS words
        and answers no status request. The core side of its buffer is held empty and
-       ``port_locked`` falls, so the aligner drops alignment and both outputs go idle after
-       the current word. The other ports, the core and APB keep running.
+       ``port_locked`` falls, so the aligner drops alignment and both outputs go idle within
+       10 ns of the fall of ``rx_rst_n_N``. The other ports, the core and APB keep running.
      - PCS words count again from the seventh ``rx_clk_N`` edge after the rise, but data
        reach the store only after the port has regained frame and multiframe lock and all
        four ports have realigned. A status read that starts in the first cycle after the rise
-       is served and returns the reset values.
+       is served and returns the reset values, except 0x00 bit 2, which may already show the
+       enable.
    * - ``core_rst_n``
      - The aligner, store pointers, register file and outputs reset, and the outputs are
        idle. ``CTRL`` clears every ``port_enable``, so every port drops lock without counting

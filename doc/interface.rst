@@ -47,9 +47,9 @@ A PCS word holds two blocks, the earlier in bits 65 to 0, and counts only while
 ``pcsN_valid`` is high. An output word ``outj_data`` holds block ``i`` of port ``2j`` in bits
 65 to 0 and block ``i`` of port ``2j + 1`` in bits 131 to 66, or an ``[OH, PAD]`` word.
 ``outj_frame_start`` is high on the word that carries 100G overhead block 1.
-``out0_valid`` and ``out1_valid`` are always equal, and ``outj_data`` is not defined while
-``outj_valid`` is low. Data come out only while all four ports are enabled, locked and
-aligned.
+``out0_valid`` and ``out1_valid`` are always equal. While ``outj_valid`` is low,
+``outj_data`` is not defined and ``outj_frame_start`` is 0. Data come out only while all
+four ports are enabled, locked and aligned.
 
 Partition ports
 ===============
@@ -284,8 +284,10 @@ every port locked and ``aligned`` low, a set bit 6 means that the last multifram
 more than 400 core cycles after the first, so the aligner keeps trying at each multiframe and
 ``ALIGN_LOSS`` does not move. For example, with port 3 held 500 blocks late, software reads
 ``STATUS`` at 0x0F and ``ALARM`` at 0x40, writes 0x40, and reads 0x40 again one multiframe
-later, because each new attempt times out too. Writes of 1 to bit 6 clear it, a timeout in
-the cycle of that write keeps it, and a core reset clears it. Rx and APB resets leave it.
+later, because each new attempt times out too. The first attempt after the last port locks
+usually times out as well, so software clears bit 6 once ``STATUS`` shows every port locked
+and reads it again a multiframe later. Writes of 1 to bit 6 clear it, a timeout in the cycle
+of that write keeps it, and a core reset clears it. Rx and APB resets leave it.
 Bit 6 is new in release 1.3 and reads 0 in earlier releases.
 
 A transfer ends with ``apb_pslverr`` and no effect in these cases:
@@ -336,15 +338,16 @@ specification, in its section Clocks and resets.
    * - Reset
      - Ports and state
    * - ``core_rst_n``
-     - ``outj_valid``, ``outj_frame_start`` and ``outj_data`` are 0. The registers take the
-       reset values of the table above, so every port is disabled and ``ALARM`` is 0. In each partition
-       ``eb_valid``, ``port_locked`` and ``stat_ack`` are 0, and the write side of the buffer
-       is held. The bridge ends transfers with ``apb_pslverr``.
+     - ``outj_valid`` and ``outj_frame_start`` are 0, and ``outj_data`` is not defined. The
+       registers take the reset values of the table above, so every port is disabled and
+       ``ALARM`` is 0. In each partition ``eb_valid``, ``port_locked`` and ``stat_ack`` are
+       0, and the write side of the buffer is held. The bridge ends transfers with
+       ``apb_pslverr``.
    * - ``rx_rst_n_N``
      - Port N's lock, counters and extracted fields are 0 and its acknowledge is low. The
        core side of its buffer is held, so its ``eb_valid`` and ``port_locked`` are 0, and
-       both outputs go idle after the current word. ``ALARM`` keeps its bits, and the fall
-       of ``port_locked`` sets bit N if the port is enabled.
+       both outputs go idle within 10 ns of the fall of ``rx_rst_n_N``. ``ALARM`` keeps its
+       bits, and the fall of ``port_locked`` sets bit N if the port is enabled.
    * - ``apb_rst_n``
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, and the bridge's request is
        low. The register file and the core keep running.
@@ -355,6 +358,9 @@ shorter pulse can let the register file see that request again after the reset a
 write. A sweep of pulse widths in four-state simulation showed the repeat for pulses of
 22 ns or less and never from 23 ns, without metastability or wire delay, so the rule keeps a
 margin of about 7 ns.
+
+``apb_rst_n`` must stay low for at least one ``apb_clk`` period (10 ns). A shorter pulse can
+let the first transfer after it take the answer of the transfer that the reset cut.
 
 Requests that meet
 ==================
@@ -391,7 +397,7 @@ Requests that meet
      - Nothing is served while the reset lasts. If the rx side leaves reset within the
        256-cycle limit, the read is served and returns the reset values, otherwise it ends
        with ``apb_pslverr``. A read that starts in the first cycle after ``rx_rst_n`` rises
-       also returns the reset values.
+       also returns the reset values, except 0x00 bit 2, which may already show the enable.
      - ``rx_reset``
    * - Status read of a port whose rx clock is stopped
      - It ends with ``apb_pslverr`` 256 core cycles after its arrival, including when
@@ -412,8 +418,9 @@ Requests that meet
      - The value before or after the update. The order is free, and a counter is never torn.
      - ``traffic``
    * - Write of ``GROUP``, ``INSTANCE``, ``PHY_MAP`` or a calendar register during traffic
-     - It shows in the next 100G overhead block built that carries the field. The CRC is
-       computed over the blocks as sent, so it always matches them.
+     - It shows in every 100G overhead block that carries the field and leaves after the
+       transfer ends. The CRC is computed over the blocks as sent, so it always matches
+       them.
      - ``calendar``
    * - Calendar switch at the far end
      - C, CR and CA of output ``j`` are those that port ``2j`` received in the matching
@@ -435,7 +442,8 @@ Requests that meet
      - ``lock_loss``
    * - ``port_enable`` cleared while aligned
      - The locator goes back to search and ``port_locked`` falls, so alignment drops,
-       both outputs go idle and ``ALIGN_LOSS`` counts one. The port counts no lock loss.
+       both outputs go idle within 30 ns of the end of the write and ``ALIGN_LOSS`` counts
+       one. The port counts no lock loss.
      - ``traffic``
    * - Parity error
      - The block is replaced by the error control block, and ``PARITY_ERRk`` of the bank it
@@ -449,7 +457,9 @@ Requests that meet
    * - Slip within a port's stream
      - The locator keeps the old positions until two frames with a wrong OMF drop
        multiframe lock, or five misses drop frame lock. Alignment then drops. Output words
-       between the slip and the drop are not defined.
+       between the slip and the drop are not defined. A slip of a whole number of
+       multiframes is not seen. Alignment stays, and the port's blocks stay paired with
+       another multiframe's.
      - ``lock_loss``
 
 1.2 GHz grade

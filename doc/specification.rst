@@ -127,8 +127,8 @@ Reset of one domain
      - Port N loses lock and clears its counters and extracted overhead. PCS words are
        dropped, and status requests are not answered.
      - The core side of its elastic buffer is held empty and ``port_locked`` falls. The
-       aligner drops alignment and both outputs go idle after the current word. Alignment
-       starts again once all four ports are locked.
+       aligner drops alignment and both outputs go idle within 10 ns of the fall of
+       ``rx_rst_n_N``. Alignment starts again once all four ports are locked.
    * - ``core_rst_n``
      - The aligner, store pointers, register file and outputs reset, and the outputs are
        idle. ``port_enable`` resets to 0 and ``OH_REPEAT`` to 1023.
@@ -164,8 +164,8 @@ was removed in front of them.
 Multiframe lock goes to the top as ``port_locked`` through a synchronizer onto
 ``core_clk``. It is held low while the core side of the buffer is held. Each port keeps its
 own copy of R on ``rx_clk``, which it loads from ``oh_repeat`` only while its synchronized
-``port_enable`` is low. While ``port_enable`` is low the locator is also held in search and
-nothing enters the buffer.
+``port_enable`` is low. While ``port_enable`` is low the locator is also held in search,
+takes no block 1 as a candidate, and nothing enters the buffer.
 
 Elastic buffer
 --------------
@@ -200,7 +200,8 @@ Once aligned, it drops alignment when any of these happens:
 
 The second rule counts rows, not the index modulo 480. An index check alone would pass a
 change of R by a multiple of three, since 2560 R blocks modulo 480 takes only the values 0,
-160 and 320.
+160 and 320. At the PCS pins the third rule is a lead of 480 to 500 blocks, since some
+blocks are still on their way through the partition and the write window.
 
 Block store
 -----------
@@ -332,9 +333,10 @@ are the ones this design uses and its tests check. There is no management channe
 Blocks
 ------
 
-A block is 66 bits. Bits 1 to 0 are the sync header (``01`` data, ``10`` control) and bits
-65 to 2 the payload. For a control block, bits 9 to 2 are the block type. A PCS word and an
-output word hold two blocks, the earlier one in bits 65 to 0.
+A block is 66 bits. Bits 1 to 0 are the sync header, ``2'b01`` (bit 0 set) for data and
+``2'b10`` for control, and bits 65 to 2 are the payload. For a control block, bits 9 to 2
+are the block type. A PCS word and an output word hold two blocks, the earlier one in bits
+65 to 0.
 
 .. list-table:: Fixed blocks
    :header-rows: 1
@@ -400,8 +402,9 @@ Frame and multiframe lock
 The locator searches for overhead block 1 (control, type ``0x4B``, O code ``0x5``). Two of
 them exactly ``8 × (10R + 1)`` blocks apart give frame lock. In frame lock, five consecutive
 expected block 1 positions without one lose it. In frame lock, two OMF transitions from 1 to
-0 exactly 32 frames apart give multiframe lock. Multiframe lock is lost with frame lock, or
-after two consecutive frames whose OMF is not the expected value.
+0 exactly 32 frames apart give multiframe lock. The block 1 that gives frame lock can begin
+an OMF transition but not end one. Multiframe lock is lost with frame lock, or after two
+consecutive frames whose OMF is not the expected value.
 
 The multiframe start is overhead block 1 of frame 0 (OMF 0 after a frame with OMF 1). Only
 data blocks that follow multiframe lock enter the elastic buffer. The group number, instance
