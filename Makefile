@@ -84,10 +84,10 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 # Release 1.2, bank clock gates and spares on a top built again
 include mk/lp.mk
 
-# Release 1.3, the skew alarm as a metal-only change on release 1.2's spares
+# Release 1.5 at 1.0 GHz: release 1.3's function with the partition fixes, built again
 include mk/meco.mk
 
-# Release 1.4, release 1.3 at the 1.2 GHz grade
+# Release 1.5 at the 1.2 GHz grade
 include mk/fast.mk
 
 # The floorplan check must refuse a pin on the wrong side
@@ -110,44 +110,29 @@ else
 ci: check-cases gbx_port-check
 endif
 
-# Sign-off of both levels, built from the netlists up, then of release 1.1's and 1.2's tops
-# The partition is routed and its views written before the top is built on them. Every
-# sign-off run and the project's own checks are run even after one of them fails, and the
-# target fails at the end. Levels named in ECO_LEVELS get the timing ECO on the parasitics
-# of a first sign-off run before their final one. Release 1.0's layouts are then compared
-# with the release, the functional ECO of release 1.1 starts from its top and its layout is
-# compared with release 1.1, release 1.2's top is built again on release 1.0's partition and
-# compared with release 1.2, release 1.3 is wired from release 1.2's spares and compared with
-# release 1.3, and release 1.4's top, laid out meanwhile on the partition's views, is signed
-# off with release 1.0's partition under the grade's configuration.
+# Sign-off of release 1.5, built from the netlists up
+# The partition is routed and its views written, then both tops are laid out on them side by
+# side, each on threads of its own: the 1.0 GHz top (gbx_top_meco) and the 1.2 GHz top
+# (gbx_top_fast). Each is signed off with the project's own checks, and the grade's partition
+# after its top. Every sign-off run and check runs even after one of them fails, and the
+# target fails at the end. Releases 1.0 to 1.4 are built at commit f1c1f3d.
 SIGNOFF_JOBS ?= 8
-ECO_LEVELS   ?= gbx_top
-# Release 1.4's top is laid out beside the earlier releases' steps, on threads of its own
-FAST_LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 4
 signoff:
 	$(MAKE) gbx_port-views
-	$(MAKE) gbx_top-views
 	@failed=""; \
-	for level in $(LEVELS); do \
-	  if echo " $(ECO_LEVELS) " | grep -q " $$level "; then \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only parasitics || failed="$$failed $$level-parasitics"; \
-	    $(MAKE) $$level-eco || failed="$$failed $$level-eco"; \
-	  fi; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed $$level"; \
-	done; \
-	$(MAKE) $(FAST_LEVEL)-layout THREADS=$(FAST_LAYOUT_THREADS) > $(BUILD)/$(FAST_LEVEL)-layout.log 2>&1 & fast=$$!; \
-	$(MAKE) -k -f tools/checks.mk checks || failed="$$failed checks"; \
-	$(MAKE) release-layouts || failed="$$failed release-layouts"; \
-	$(MAKE) $(ECO_LEVEL)-signoff || failed="$$failed $(ECO_LEVEL)"; \
-	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.1.sha256 || failed="$$failed release-1.1-layouts"; \
-	$(MAKE) $(LP_LEVEL)-signoff || failed="$$failed $(LP_LEVEL)"; \
-	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.2.sha256 || failed="$$failed release-1.2-layouts"; \
-	$(MAKE) $(MECO_LEVEL)-signoff || failed="$$failed $(MECO_LEVEL)"; \
-	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.3.sha256 || failed="$$failed release-1.3-layouts"; \
+	$(MAKE) $(FAST_LEVEL)-layout THREADS=$(LAYOUT_THREADS) > $(BUILD)/$(FAST_LEVEL)-layout.log 2>&1 & fast=$$!; \
+	$(MAKE) $(MECO_LEVEL)-layout THREADS=$(LAYOUT_THREADS) > $(BUILD)/$(MECO_LEVEL)-layout.log 2>&1 & meco=$$!; \
+	signoff run signoff/gbx_port.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed gbx_port"; \
+	wait $$meco || failed="$$failed $(MECO_LEVEL)-layout"; \
+	tail -n 20 $(BUILD)/$(MECO_LEVEL)-layout.log; \
+	signoff run signoff/$(MECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record || failed="$$failed $(MECO_LEVEL)"; \
+	$(MAKE) $(MECO_LEVEL)-checks THREADS=$(LAYOUT_THREADS) > $(MECO_DIR)/checks.log 2>&1 & checks=$$!; \
 	wait $$fast || failed="$$failed $(FAST_LEVEL)-layout"; \
 	tail -n 20 $(BUILD)/$(FAST_LEVEL)-layout.log; \
-	$(MAKE) release-layouts RELEASE_DIGESTS=runs/release-1.4.sha256 || failed="$$failed release-1.4-layouts"; \
 	$(MAKE) fast-signoff || failed="$$failed fast-signoff"; \
+	wait $$checks || failed="$$failed $(MECO_LEVEL)-checks"; \
+	cat $(MECO_DIR)/checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Hand-off views of each level for the chip, written from its final layout
@@ -162,22 +147,7 @@ HANDOFF_LEFS_gbx_port = $(LEFS_gbx_port)
 HANDOFF_LEFS_gbx_top = $(LEFS_gbx_port) $(KIT_LEF)/fakeram7_256x34.lef $(HANDOFF_DIR)/gbx_port/gbx_port.lef
 HANDOFF_PARTS_gbx_top = gbx_port
 
-# Release 1.1's top keeps the cell name gbx_top. It stands on release 1.0's partition, whose
-# folder it reads and never writes again.
-HANDOFF_LAYOUT_gbx_top_eco ?= $(BUILD)/gbx_top_eco
-HANDOFF_SIGNOFF_gbx_top_eco ?= $(BUILD)/signoff/gbx_top_eco
-HANDOFF_MACROS_gbx_top_eco = $(call HANDOFF_MACROS_gbx_top,$(1))
-HANDOFF_LEFS_gbx_top_eco = $(HANDOFF_LEFS_gbx_top)
-HANDOFF_PARTS_gbx_top_eco = gbx_port
-
-# Release 1.2's top also keeps the cell name gbx_top and stands on the same partition folder
-HANDOFF_LAYOUT_gbx_top_lp ?= $(BUILD)/gbx_top_lp
-HANDOFF_SIGNOFF_gbx_top_lp ?= $(BUILD)/signoff/gbx_top_lp
-HANDOFF_MACROS_gbx_top_lp = $(call HANDOFF_MACROS_gbx_top,$(1))
-HANDOFF_LEFS_gbx_top_lp = $(HANDOFF_LEFS_gbx_top)
-HANDOFF_PARTS_gbx_top_lp = gbx_port
-
-# Release 1.3's top, release 1.2's with new wiring, likewise
+# Release 1.5's 1.0 GHz top keeps the cell name gbx_top and stands on the partition's folder
 HANDOFF_LAYOUT_gbx_top_meco ?= $(BUILD)/gbx_top_meco
 HANDOFF_SIGNOFF_gbx_top_meco ?= $(BUILD)/signoff/gbx_top_meco
 HANDOFF_MACROS_gbx_top_meco = $(call HANDOFF_MACROS_gbx_top,$(1))
@@ -209,29 +179,9 @@ define handoff_level
 	  $(if $(HANDOFF_PARTS_NOTE_$(1)),--parts-note "$(HANDOFF_PARTS_NOTE_$(1))")
 endef
 
-.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_eco-handoff gbx_top_lp-handoff gbx_top_meco-handoff \
+.PHONY: handoff gbx_port-handoff gbx_top-handoff gbx_top_meco-handoff \
   gbx_top_fast-handoff gbx_port_fast-handoff
-handoff: gbx_port-handoff gbx_top-handoff
-ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb),)
-	$(MAKE) --no-print-directory gbx_top_eco-handoff
-else
-	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb yet, so release 1.1's top is not handed off"
-endif
-ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb),)
-	$(MAKE) --no-print-directory gbx_top_lp-handoff
-else
-	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb yet, so release 1.2's top is not handed off"
-endif
-ifneq ($(wildcard $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb),)
-	$(MAKE) --no-print-directory gbx_top_meco-handoff
-else
-	@echo "handoff: no $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb yet, so release 1.3's top is not handed off"
-endif
-ifneq ($(wildcard $(BUILD)/gbx_top_fast/final.odb),)
-	$(MAKE) --no-print-directory gbx_port_fast-handoff gbx_top_fast-handoff
-else
-	@echo "handoff: no $(BUILD)/gbx_top_fast/final.odb yet, so release 1.4 is not handed off"
-endif
+handoff: gbx_port-handoff gbx_top_meco-handoff gbx_port_fast-handoff gbx_top_fast-handoff
 gbx_top-handoff: gbx_port-handoff
 
 gbx_port-handoff gbx_top-handoff: %-handoff: $(BUILD)/%/final.gds $(BUILD)/%/final.odb
@@ -239,52 +189,45 @@ gbx_port-handoff gbx_top-handoff: %-handoff: $(BUILD)/%/final.gds $(BUILD)/%/fin
 	  { echo "$*-handoff: $(BUILD)/$*/final.gds was not written from $(call final_results,$*)"; exit 1; }
 	$(call handoff_level,$*,$*,$(call final_results,$*)/6_final.odb,$(call final_results,$*)/6_final.v,$(BUILD)/$*/final.gds,$(BUILD)/signoff/$*)
 
-gbx_top_eco-handoff: $(HANDOFF_LAYOUT_gbx_top_eco)/final.gds $(HANDOFF_LAYOUT_gbx_top_eco)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
-	$(call handoff_level,gbx_top_eco,gbx_top,$(HANDOFF_LAYOUT_gbx_top_eco)/final.odb,$(HANDOFF_LAYOUT_gbx_top_eco)/final.v,$(HANDOFF_LAYOUT_gbx_top_eco)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_eco))
-
-gbx_top_lp-handoff: $(HANDOFF_LAYOUT_gbx_top_lp)/final.gds $(HANDOFF_LAYOUT_gbx_top_lp)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
-	$(call handoff_level,gbx_top_lp,gbx_top,$(HANDOFF_LAYOUT_gbx_top_lp)/final.odb,$(HANDOFF_LAYOUT_gbx_top_lp)/final.v,$(HANDOFF_LAYOUT_gbx_top_lp)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_lp))
-
 gbx_top_meco-handoff: $(HANDOFF_LAYOUT_gbx_top_meco)/final.gds $(HANDOFF_LAYOUT_gbx_top_meco)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
 	$(call handoff_level,gbx_top_meco,gbx_top,$(HANDOFF_LAYOUT_gbx_top_meco)/final.odb,$(HANDOFF_LAYOUT_gbx_top_meco)/final.v,$(HANDOFF_LAYOUT_gbx_top_meco)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_meco))
 
-# Release 1.4's top, built again at the 1.2 GHz grade on release 1.0's partition, with the
-# grade's constraints
+# Release 1.5's 1.2 GHz top, on the same partition, with the grade's constraints
 HANDOFF_LAYOUT_gbx_top_fast ?= $(BUILD)/gbx_top_fast
 HANDOFF_SIGNOFF_gbx_top_fast ?= $(BUILD)/signoff/gbx_top_fast
 HANDOFF_MACROS_gbx_top_fast = $(call HANDOFF_MACROS_gbx_top,$(1))
 HANDOFF_LEFS_gbx_top_fast = $(HANDOFF_LEFS_gbx_top)
 HANDOFF_PARTS_gbx_top_fast = gbx_port
 HANDOFF_SDC_gbx_top_fast = constraints/gbx_top_fast
-HANDOFF_PARTS_NOTE_gbx_top_fast = The 1.2 GHz grade's partition (gbx_port_fast) is release 1.0's routed partition under the grade's constraints, so these are release 1.0's partition views; gbx_port_fast holds the grade's partition constraints.
+HANDOFF_PARTS_NOTE_gbx_top_fast = The 1.2 GHz grade's partition (gbx_port_fast) is the routed partition in gbx_port under the grade's constraints, so these are that partition's views; gbx_port_fast holds the grade's partition constraints.
 
 gbx_top_fast-handoff: $(HANDOFF_LAYOUT_gbx_top_fast)/final.gds $(HANDOFF_LAYOUT_gbx_top_fast)/final.odb | $(HANDOFF_DIR)/gbx_port/MANIFEST
 	$(call handoff_level,gbx_top_fast,gbx_top,$(HANDOFF_LAYOUT_gbx_top_fast)/final.odb,$(HANDOFF_LAYOUT_gbx_top_fast)/final.v,$(HANDOFF_LAYOUT_gbx_top_fast)/final.gds,$(HANDOFF_SIGNOFF_gbx_top_fast))
 
-# The grade's partition is release 1.0's layout, so its folder holds the grade's constraints
-# and a manifest that names release 1.0's views, after checking that the grade was signed off
+# The grade's partition is the layout in gbx_port, so its folder holds the grade's constraints
+# and a manifest that names those views, after checking that the grade was signed off
 # on that very layout
 gbx_port_fast-handoff: | $(HANDOFF_DIR)/gbx_port/MANIFEST
 	cmp -s $(BUILD)/signoff/gbx_port_fast/layout/final.def $(BUILD)/signoff/gbx_port/layout/final.def || \
-	  { echo "gbx_port_fast-handoff: the grade's sign-off layout is not release 1.0's partition"; exit 1; }
+	  { echo "gbx_port_fast-handoff: the grade's sign-off layout is not the partition in gbx_port"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/gbx_port_fast
 	mkdir -p $(HANDOFF_DIR)/gbx_port_fast
 	cp constraints/gbx_port_fast.func.sdc $(HANDOFF_DIR)/gbx_port_fast/gbx_port.func.sdc
 	cp constraints/gbx_port_fast.shift.sdc $(HANDOFF_DIR)/gbx_port_fast/gbx_port.shift.sdc
 	{ echo "gbx_port_fast hand-off views"; echo; \
 	  echo "Written by make gbx_port_fast-handoff at commit $$(git rev-parse --short HEAD)."; \
-	  echo "The 1.2 GHz grade's partition is release 1.0's routed partition, signed off under the"; \
-	  echo "grade's constraints on the same layout, so its layout and timing views are release 1.0's,"; \
-	  echo "in ../gbx_port. Only the constraints differ."; echo; \
+	  echo "The 1.2 GHz grade's partition is the routed partition of ../gbx_port, signed off under"; \
+	  echo "the grade's constraints on the same layout, so its layout and timing views are those in"; \
+	  echo "../gbx_port. Only the constraints differ."; echo; \
 	  for mode in func shift; do \
 	    echo "gbx_port.$$mode.sdc"; echo "  source  constraints/gbx_port_fast.$$mode.sdc"; \
 	    echo "  sha256  $$(sha256sum $(HANDOFF_DIR)/gbx_port_fast/gbx_port.$$mode.sdc | cut -d' ' -f1)"; echo; done; \
-	  echo "Release 1.0's views, as they stand in ../gbx_port"; echo; \
+	  echo "The partition's views, as they stand in ../gbx_port"; echo; \
 	  for view in $(HANDOFF_DIR)/gbx_port/*.gds $(HANDOFF_DIR)/gbx_port/*.lef $(HANDOFF_DIR)/gbx_port/*.lib \
 	    $(HANDOFF_DIR)/gbx_port/*.spef $(HANDOFF_DIR)/gbx_port/*.v; do \
 	    echo "$$view"; echo "  sha256  $$(sha256sum $$view | cut -d' ' -f1)"; done; \
 	} > $(HANDOFF_DIR)/gbx_port_fast/MANIFEST
-	@echo "$(HANDOFF_DIR)/gbx_port_fast/MANIFEST: release 1.0's partition views with the grade's constraints"
+	@echo "$(HANDOFF_DIR)/gbx_port_fast/MANIFEST: the partition's views with the grade's constraints"
 
 $(HANDOFF_DIR)/gbx_port/MANIFEST:
 	$(MAKE) --no-print-directory gbx_port-handoff

@@ -1,4 +1,4 @@
-# Release 1.3: the checks that tell used spare cells from free ones, and their bad inputs
+# The checks that tell used spare cells from free ones, and their bad inputs
 
 .PHONY: $(MECO_LEVEL)-spares meco-checks-cases meco-spare-cases
 
@@ -8,9 +8,9 @@ $(MECO_LEVEL)-spares:
 	  status=$$?; cat $(MECO_DIR)/spares.log; exit $$status
 
 # Bad inputs
-# They are planted in copies of a signed-off top, release 1.2's until release 1.3 is signed
-# off. The flop names are given without the escape and the suffix that synthesis adds.
-MECO_CASE_TOP ?= $(LP_LEVEL)
+# They are planted in copies of the signed-off top. The flop names are given without the escape
+# and the suffix that synthesis adds.
+MECO_CASE_TOP ?= $(MECO_LEVEL)
 MECO_CASE_NETLIST = $(BUILD)/signoff/$(MECO_CASE_TOP)/layout/final.v
 MECO_CASE_PORT = $(BUILD)/signoff/gbx_port/layout/final.v
 MECO_CASES_DIR = $(BUILD)/checks/cases/meco

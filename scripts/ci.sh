@@ -55,34 +55,29 @@ collect() {
   done
 }
 
-# Sources, testbench and coverage at both levels
+# Release 1.5's sources: every release's patches and the fixes, applied to the copies of the
+# 1.0 GHz and 1.2 GHz tops, from which the partition is also built
+step sources make meco-src fast-src
+
+# Sources, testbench and coverage of the partition and the 1.0 GHz top
 step port-bench signoff run signoff/gbx_port.toml --only lock,design,bench,coverage --out "$logs/port-bench" -j 4
-step top-bench signoff run signoff/gbx_top.toml --only lock,design,bench,coverage --out "$logs/top-bench" -j 4
+step top-bench signoff run signoff/gbx_top_meco.toml --only lock,design,bench,coverage --out "$logs/top-bench" -j 4
 
 # The mutants take longest, so they run one after the other beside every other step
 background mutants bash -c 'signoff run signoff/gbx_port.toml --only mutants --out "$0/port-mutants" -j 4 &&
-  signoff run signoff/gbx_top.toml --only mutants --out "$0/top-mutants" -j 4' "$logs"
+  signoff run signoff/gbx_top_meco.toml --only mutants --out "$0/top-mutants" -j 4' "$logs"
 
-# Release 1.1's patched copy: its lock, design and testbench
-step eco-bench bash -c 'make eco-src && signoff run signoff/gbx_top_eco.toml --only lock,design,bench --out "$0" -j 4' "$logs/eco-bench"
-step eco-unit-bench make alarm-bench
-step eco-cases make release-layouts-cases frozen-list-cases
-
-# Release 1.2's patched copy: its lock, design and testbench, and the bank clock check's bad inputs
-step lp-bench bash -c 'make lp-src && signoff run signoff/gbx_top_lp.toml --only lock,design,bench --out "$0" -j 4' "$logs/lp-bench"
-step lp-bench-cases make lp-bench-cases
+# The register file bench, the skew timeout probe's short run, and the bad inputs of the
+# bench's bank clock and ALARM checks, of the spare reach, the power table and the digests
+step unit-bench make meco-bench
+step bench-cases make lp-bench-cases meco-bench-cases
+step spare-cases make meco-spare-cases
 step power-groups-cases make power-groups-cases
+step release-cases make release-layouts-cases frozen-list-cases
 
-# Release 1.3's patched copy: its lock, design and testbench, the bench's bad inputs, and the
-# free spare reach's bad input
-step meco-bench bash -c 'make meco-src && signoff run signoff/gbx_top_meco.toml --only lock,design,bench --out "$0" -j 4' "$logs/meco-bench"
-step meco-unit-bench make meco-bench
-step meco-bench-cases make meco-bench-cases
-step meco-spare-cases make meco-spare-cases
-
-# Release 1.4's patched copy at 0.833 ns: the lock, design and testbench of both levels, the
-# bench's bad copies, the take probe and its bad copy, and the path classes' bad inputs
-step fast-bench bash -c 'make fast-src && signoff run signoff/gbx_top_fast.toml --only lock,design,bench --out "$0" -j 4' "$logs/fast-bench"
+# The 1.2 GHz grade at 0.833 ns: the lock, design and testbench of both levels, the bench's
+# bad copies, the take probe and its bad copy, and the path classes' bad inputs
+step fast-bench signoff run signoff/gbx_top_fast.toml --only lock,design,bench --out "$logs/fast-bench" -j 4
 step fast-port-bench signoff run signoff/gbx_port_fast.toml --only lock,design,bench --out "$logs/fast-port-bench" -j 4
 step fast-bench-cases make fast-bench-cases
 step fast-take-probe make fast-take-probe fast-take-probe-case
@@ -96,12 +91,8 @@ step port-equivalence make gbx_port-equivalence
 
 # Constraints of every level
 step port-early signoff run signoff/gbx_port.toml --early build/gbx_port/placed.def --out "$logs/port-early" -j 4
-step top-synth make build/gbx_top/synth.v
-step top-early signoff run signoff/gbx_top.toml --early build/gbx_top/synth.v --out "$logs/top-early" -j 4
-step lp-synth make gbx_top_lp-synth
-step lp-early signoff run signoff/gbx_top_lp.toml --early build/gbx_top_lp/synth.v --out "$logs/lp-early" -j 4
-step meco-synth make gbx_top_meco-synth
-step meco-early signoff run signoff/gbx_top_meco.toml --early build/gbx_top_meco/synth.v --out "$logs/meco-early" -j 4
+step top-synth make gbx_top_meco-synth
+step top-early signoff run signoff/gbx_top_meco.toml --early build/gbx_top_meco/synth.v --out "$logs/top-early" -j 4
 step fast-port-early signoff run signoff/gbx_port_fast.toml --early build/gbx_port/placed.def --out "$logs/fast-port-early" -j 4
 step fast-synth make gbx_top_fast-synth
 step fast-early signoff run signoff/gbx_top_fast.toml --early build/gbx_top_fast/synth.v --out "$logs/fast-early" -j 4

@@ -1,4 +1,6 @@
-# Release 1.3: release 1.2's routed top with ALARM bit 6 built from its spare cells by wiring alone
+# Release 1.5 at 1.0 GHz: release 1.3's function with the partition fixes, the top built again from
+# the floorplan on the partition laid out again. gbx_top_fast's frozen table holds its ports,
+# pins, pin order and outline to this top's.
 include = "signoff/gbx_top_meco.limits.toml"
 design = "build/gbx_top_meco/src/design.json"
 
@@ -6,36 +8,6 @@ design = "build/gbx_top_meco/src/design.json"
 synth = "build/gbx_top_meco/synth.v"
 def = "build/gbx_top_meco/final.def"
 gds = "build/gbx_top_meco/final.gds"
-
-# Release 1.2's final top: every cell keeps its type and place, and the power layers stay
-[frozen]
-start = "build/gbx_top_lp/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "release 1.3 is a metal-only change of release 1.2, whose base layers and power grid the chip keeps"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The 45 nets that the plan changes (18 new nets, the existing nets that gain a spare input or
-# lose the read data pin, the two scan links cut by the stitches, their scan enables and the
-# spare ties), with room for five held nets that the router may have to free beside a marker
-[[goal]]
-figure = "nets_rerouted"
-max = 50
 
 [[mode]]
 name = "func"
