@@ -100,6 +100,11 @@ set core_qualified [clocked_inputs core_clk [get_fanin -to [get_ports {eb_data[*
 set_max_delay -ignore_clock_latency 800 -from [get_clocks rx_clk] -to $core_qualified
 # Qualified data has no hold check across unrelated clocks
 set_false_path -hold -from [get_clocks rx_clk] -to $core_qualified
+# The answer's address and tag are compared with the request's only while the synchronized
+# answer is high
+set core_compared [clocked_inputs core_clk [get_cells {stat_ack* stat_req_q* stat_stale*}]]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks rx_clk] -to $core_compared
+set_false_path -hold -from [get_clocks rx_clk] -to $core_compared
 
 # core_clk to rx_clk
 set rx_sync_inputs [clocked_inputs rx_clk $synchronizers]
@@ -108,9 +113,10 @@ set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $rx_sync
 # Hold across unrelated clocks means nothing at a synchronizer's first stage
 set_false_path -hold -from [get_clocks core_clk] -to $rx_sync_inputs
 
-# The rx side takes the status address once the synchronized request is high, and its copy
-# of R only while the synchronized port enable is low.
-set rx_qualified [get_fanout -from [get_ports {stat_addr[*] oh_repeat[*]}] -endpoints_only -only_cells]
+# The rx side takes the status address and tag once the synchronized request is high, and
+# its copy of R only while the synchronized port enable is low.
+set rx_qualified [concat [get_fanout -from [get_ports {stat_addr[*] oh_repeat[*]}] -endpoints_only -only_cells] \
+  [get_cells stat_tag_q*]]
 set_max_delay -ignore_clock_latency 800 -from $rx_qualified -to [get_clocks rx_clk]
 # Qualified data has no hold check across unrelated clocks
 set_false_path -hold -from $rx_qualified -to [get_clocks rx_clk]

@@ -214,10 +214,76 @@ proc report_repair {scenes} {
   }
 }
 
+# Hold buffers on paths that miss setup
+# The tree step pads hold on placement estimates. On sign-off's extraction a few of those
+# buffers can sit on a path that misses setup while the hold through them is far over: one
+# path of the 1.2 GHz top carried eight, 23 ps short of setup and 85 ps over hold at FF. Such
+# a buffer is taken out where every hold path through it, in every mode and corner, keeps
+# the margin and 5 ps more once the buffer's own delay is gone. The nets that it joined are
+# routed again below.
+proc hold_slack_without {name scenes} {
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay min -scenes $scenes -through [get_pins $name/A] \
+    -group_path_count 4 -endpoint_path_count 1] {
+    set in ""
+    set out ""
+    foreach point [get_property $end points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {$pin eq "$name/A"} {
+        set in [get_property $point arrival]
+      } elseif {$pin eq "$name/Y"} {
+        set out [get_property $point arrival]
+      }
+    }
+    if {$in eq "" || $out eq ""} {
+      return -1e9
+    }
+    set worst [expr {min($worst, [get_property $end slack] - ($out - $in))}]
+  }
+  return $worst
+}
+
 # Round 1: timing on sign-off's extraction
 set before [cell_snapshot $block]
 remove_fillers
 global_route -start_incremental
+set removed_nets {}
+if {[env_var_equals ECO_HOLD_BUFFER_REMOVAL 1]} {
+  set setup_scenes [lsearch -all -inline -glob $shift_scenes *slow]
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -scenes $setup_scenes -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max $::env(SETUP_SLACK_MARGIN)] {
+    foreach point [get_property $end points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {[regexp {^(hold[0-9]+)/A$} $pin -> name] && $name ni $candidates} {
+        lappend candidates $name
+      }
+    }
+  }
+  set floor [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
+  set removed 0
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst == "NULL" || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set slack [hold_slack_without $name $shift_scenes]
+    if {$slack < $floor} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend removed_nets [$net getName]
+      }
+    }
+    remove_buffers [list $inst]
+    incr removed
+    utl::info FLW 1316 [format "%s taken off a path that misses setup, hold then %.1f ps" $name $slack]
+  }
+  utl::info FLW 1317 "$removed of [llength $candidates] hold buffers on such paths taken out"
+}
+
 set locked [lock_placed $block]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 5
 # Left to keep more in hand at ends that already meet the margin, the repair put 1,112
@@ -238,6 +304,15 @@ report_repair $shift_scenes
 set touched [unroute_changed $block $before]
 foreach net $tap_nets {
   dict set touched [$net getName] $net
+}
+foreach name $removed_nets {
+  set net [$block findNet $name]
+  if {$net != "NULL"} {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name $net
+  }
 }
 utl::info FLW 980 "[dict size $touched] nets rerouted"
 global_route -end_incremental

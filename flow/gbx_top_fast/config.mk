@@ -9,3 +9,8 @@ export ECO_SHIFT_SDC   = $(REPO_DIR)/constraints/gbx_top_fast.shift.sdc
 # Clock tree
 # The inputs' hold is padded before the full repair (see post_cts.tcl)
 export INPUT_HOLD_FIRST = 1
+
+# Timing ECO
+# Hold buffers from the tree step that sit on paths missing setup are taken out where the
+# hold through them allows (see eco.tcl)
+export ECO_HOLD_BUFFER_REMOVAL = 1
