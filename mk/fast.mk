@@ -20,7 +20,7 @@ $(FAST_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FAST_PAT
 	mkdir -p $(FAST_SRC)
 	cp -r rtl tb model $(FAST_SRC)/
 	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) $(FIX_PATCHES); do \
-	  patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1; done
+	  patch -p1 -s --no-backup-if-mismatch -d $(FAST_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py designs/gbx_port.json $(FAST_SRC) --period core_clk=$(FAST_PERIOD) \
 	  --sdc constraints/gbx_port_fast.func.sdc --unchanged > $(FAST_SRC)/gbx_port.json.tmp
 	mv $(FAST_SRC)/gbx_port.json.tmp $(FAST_SRC)/gbx_port.json

@@ -18,7 +18,7 @@ $(MECO_SRC)/design.json: $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FIX_PATC
 	rm -rf $(MECO_SRC)
 	mkdir -p $(MECO_SRC)
 	cp -r rtl tb model $(MECO_SRC)/
-	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FIX_PATCHES); do patch -p1 -s -d $(MECO_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(MECO_PATCHES) $(FIX_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(MECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py designs/gbx_port.json $(MECO_SRC) > $(MECO_SRC)/gbx_port.json.tmp
 	mv $(MECO_SRC)/gbx_port.json.tmp $(MECO_SRC)/gbx_port.json
 	$(PYTHON) scripts/eco_design.py design.json $(MECO_SRC) --config flow/$(MECO_LEVEL)/config.mk > $@.tmp
