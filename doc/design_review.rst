@@ -58,8 +58,12 @@ release 1.4's plan (the 1.2 GHz grade). Runs are named as planned for the testbe
    "R9", "An APB reset during a slow partition read left the register file waiting, and the next
    transfer received the stale answer (a write reported done and never made).", "serious", "A
    request is served only while the synchronized request stays high, and the answer is dropped
-   when it falls. The same holds at every status port.", "apb_reset: APB reset during a status
-   read of a port in rx reset, then a read and a write with their own answers."
+   when it falls. The same holds at every status port. A fall while rx_clk stands is never seen
+   on the rx side, so each request also gets a tag, and the partition takes only an answer
+   whose address and tag match the request.", "apb_reset: APB reset during a status read of a
+   port in rx reset, then a read and a write with their own answers, and an APB reset that cuts
+   a read while rx_clk_0 stands; clock_stop: reads cut by a stop of rx_clk_0, each followed by a
+   read of another address that sees the clock run again."
    "R10", "The aligner saw a lock loss only through the overflow rule, so after a port lost and
    regained lock output 1 could pair block i of port 2 with block i + 210 of port 3.", "serious", "port_locked
    from each partition, synchronized onto core_clk, drops alignment when it falls.", "lock_loss:

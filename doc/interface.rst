@@ -158,6 +158,12 @@ The status handshake is four-phase and level based:
 4. The rx side serves a request only while the synchronized request stays high. If the
    request falls first, the answer is dropped. While its rx reset is asserted the
    acknowledge is 0 and nothing is served.
+5. Each rise of ``stat_req`` gets a new tag inside the partition, and the rx side's answer
+   carries the address and tag that it was fetched for. The partition raises ``stat_ack``
+   only for an answer whose address and tag match the request. A request that falls while
+   ``rx_clk`` stands is never seen to fall on the rx side, which answers it once the clock
+   runs again. Such an answer does not match, so the partition holds the request low on the
+   rx side until the answer falls, and the rx side then serves the request in hand.
 
 A status read normally takes about 20 core cycles. The register file counts 256 core cycles
 from the access's arrival (the first core cycle in which it sees the bus request for a
@@ -402,8 +408,10 @@ Requests that meet
    * - Status read of a port whose rx clock is stopped
      - It ends with ``apb_pslverr`` 256 core cycles after its arrival, including when
        ``stat_ack`` is stuck high and ``stat_req`` never rises. Reads of the other ports are
-       served.
-     - ``clock_stop``
+       served. A read that starts while the clock stands and sees it run again within its
+       limit returns the value at its own address or ends with ``apb_pslverr``, also after
+       a read that the limit or an APB reset cut while the clock stood.
+     - ``clock_stop``, ``apb_reset``
    * - A bank offered to a port while a read is pending on it
      - Never. Read and write banks differ in parity in every pin cycle, and no bank is
        offered to two ports.
@@ -425,7 +433,8 @@ Requests that meet
    * - Calendar switch at the far end
      - C, CR and CA of output ``j`` are those that port ``2j`` received in the matching
        frame, so the 100G C flips on that frame. Those of port ``2j + 1`` appear only in its
-       status.
+       status. Where block 1 of that frame was not recognised, C is the bit at its position
+       when the frame passes its CRC, and free when the 100G CRC-16 is sent inverted.
      - ``calendar``
    * - Received frame of port ``2j`` fails its CRC
      - The frame's fields are not extracted, and the matching frame on output ``j`` carries
@@ -456,8 +465,9 @@ Requests that meet
      - ``clock_stop``
    * - Slip within a port's stream
      - The locator keeps the old positions until two frames with a wrong OMF drop
-       multiframe lock, or five misses drop frame lock. Alignment then drops. Output words
-       between the slip and the drop are not defined. A slip of a whole number of
+       multiframe lock, five misses drop frame lock, or the multiframe start moves by one
+       frame. Alignment then drops. Output words between the slip and the drop are not
+       defined. A slip of a whole number of
        multiframes is not seen. Alignment stays, and the port's blocks stay paired with
        another multiframe's.
      - ``lock_loss``

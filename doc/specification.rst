@@ -406,9 +406,22 @@ expected block 1 positions without one lose it. In frame lock, two OMF transitio
 an OMF transition but not end one. Multiframe lock is lost with frame lock, or after two
 consecutive frames whose OMF is not the expected value.
 
-The multiframe start is overhead block 1 of frame 0 (OMF 0 after a frame with OMF 1). Only
-data blocks that follow multiframe lock enter the elastic buffer. The group number, instance
-number, PHY map, calendars, C, CR, CA and RPF are taken only from frames whose CRC passed.
+Until multiframe lock the frame count restarts at each OMF fall (OMF 0 after a frame with
+OMF 1). In multiframe lock the multiframe start is block 1 of frame 0 by the frame count, and
+an OMF fall moves it only when the fall comes one frame early or one frame late. A fall where
+the count expects frame 31, or where it expects frame 1, restarts the count at that block 1.
+The port's next multiframe start then does not come 256 R rows after its previous one, so
+the aligner drops alignment and the group realigns at a later multiframe. A slip of one
+frame or of 31 frames is caught this way, although it gives only single OMF errors 16
+frames apart. A fall anywhere else is an OMF error like any other, and a fall counts only
+when the frame before had its block 1.
+
+A single OMF error at frame 31 or frame 0 therefore moves the multiframe start one frame, and
+the next multiframe start moves it back, so alignment drops twice and the group realigns
+after the second drop. A single OMF error at frame 1, or at any frame from 2 to 30, is only
+counted at status 0x04. Only data blocks that follow multiframe lock enter the elastic
+buffer. The group number, instance number, PHY map, calendars, C, CR, CA and RPF are taken
+only from frames whose CRC passed.
 
 100G overhead
 -------------
@@ -419,6 +432,12 @@ from ``GROUP``. Block 2 carries byte ``f`` of the PHY map, the instance number o
 ``j`` from ``INSTANCE``, the calendar A and B clients of 100G slot ``f`` from the register
 file (0 for ``f`` of 20 and above), and CR and CA from port ``2j``. Block 3 carries the
 CRC-16 over blocks 1 to 3 as they were sent. Blocks 4 to 8 have fixed content.
+
+C of a frame whose block 1 was not recognised (a broken sync header, for example) is the bit
+received at block 1's position. It is the far end's C when the frame passes its CRC, which
+covers bits 65 to 2 of the block, and free when the 100G CRC-16 is sent inverted. Such a
+frame is checked and counted at status 0x01 like any other, and its block 1 counts as a miss
+at status 0x03.
 
 Calendar switch and the CRC rule
 --------------------------------
@@ -493,10 +512,10 @@ core       rx         elastic buffer read pointer (Gray)           synchronizer
 rx         core       elastic buffer words                         qualified by the write pointer
 rx, core   core, rx   the other side's hold                        synchronizer
 core       rx         ``stat_req``, ``port_enable``                synchronizer
-core       rx         ``stat_addr``                                qualified by the status request
+core       rx         ``stat_addr``, status tag                    qualified by the status request
 core       rx         ``oh_repeat``                                qualified by ``port_enable`` low
 rx         core       status acknowledge, ``port_locked``          synchronizer
-rx         core       status data                                  qualified by the acknowledge
+rx         core       status data, its address and tag             qualified by the acknowledge
 core       apb        core reset state                             synchronizer
 apb        core       access request                               synchronizer
 apb        core       address, write flag, write data              qualified by the request
@@ -965,11 +984,15 @@ any assertion.
    * - ``apb_reset``
      - An APB reset during a status read of a port held in rx reset, then a read and a
        write that each get their own answer, and a transfer in the first cycle after the
-       reset.
+       reset. An APB reset that cuts a status read while ``rx_clk_0`` stands, then a read of
+       another address that sees the clock run again, which returns its own value or ends
+       with ``apb_pslverr``.
    * - ``calendar``
      - Calendar switches on ports 0 and 2 in mid-traffic. The 100G C bit flips on the
        matching frame and every block after it goes to the slot the new calendar gives.
-       Calendar writes during traffic.
+       Calendar writes during traffic. A switch on every port in a frame whose block 1 has
+       a one-bit sync header error on ports 0 and 2, which both outputs carry on that
+       frame under a CRC-16 that the model checks.
    * - ``errors``
      - CRC errors, block 1 misses and OMF errors on each port. Counters, fields taken only
        from good frames, and an inverted CRC on output 0's frame that matches a bad frame
@@ -978,13 +1001,16 @@ any assertion.
        behind and the alignment drops.
    * - ``lock_loss``
      - Port 3 loses frame lock (five corrupted block 1s) and regains it, a one-block slip
-       on port 1, skew beyond the 400-cycle limit, and R changed while all ports are
-       enabled. Alignment drops, retries and returns, and no mispaired word is delivered
-       after realignment.
+       on port 1, skew beyond the 400-cycle limit, R changed while all ports are enabled,
+       and slips of one frame and of 31 frames on port 3. Alignment drops, retries and
+       returns, and no mispaired word is delivered after realignment.
    * - ``clock_stop``
      - Port 3 without an rx clock from power-up, a short and a long stop of ``rx_clk_1`` in
        mid-traffic, and ``core_clk`` held for 100 ns. Status reads of an unclocked port end
-       in an error, and a buffer overflow is counted.
+       in an error, and a buffer overflow is counted. Status reads of port 0 cut by a stop of
+       ``rx_clk_0`` between the rx side taking the address and answering, each followed by a
+       read of another address that sees the clock run again within its limit and returns
+       its own value or ends with ``apb_pslverr``.
 
 Sustained test
 --------------
@@ -1462,6 +1488,8 @@ the data block count at 0x20 equal to the blocks taken.
      - Misses of three kinds (sync, type, O code) and one OMF error that keep the lock, five
        misses across a multiframe start, two OMF errors, a one-block slip and a third frame
        lock loss, each with the exact end of the stream and the multiframe of the relock.
+       Then slips of whole frames in multiframe lock: one and 31 frames, which move the
+       multiframe start, and ten frames, which drop multiframe lock.
    * - ``multiframe_search``
      - R = 2. A missing block 1 with other C, RPF and group bits under a matching CRC, whose
        fields must not be taken. Then, with block 1 in either half of the word, a miss between
