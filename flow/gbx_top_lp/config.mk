@@ -14,8 +14,9 @@ export BANK_GATE_BUFFER  = BUFx12f_ASAP7_75t_L
 # Spares
 # Groups of gates and a flop, so that every top register has one within SPARE_RADIUS um at
 # global placement. With 28 and 24 um, seven and five registers ended 30 to 33 um from a
-# group once the layout was legalized and repaired.
-export SPARE_RADIUS = 20
+# group once the layout was legalized and repaired, and with 20 um release 1.5's tops had
+# eleven and one register 30.0 to 30.9 um from a free spare of one type.
+export SPARE_RADIUS = 18
 export SPARE_SHIFT  = 10
 export SPARE_GATES  = INVx2_ASAP7_75t_R NAND2x2_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R \
   OA22x2_ASAP7_75t_R BUFx2_ASAP7_75t_R
