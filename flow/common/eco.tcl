@@ -359,6 +359,46 @@ if {[dict size $touched] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route2_drc.rpt -verbose 1
 }
 
+# Closing the route
+# On release 1.5's 1.0 GHz top the ECO's routing left five violations beside the APB pins at
+# the south edge, and a further call of the router goes on from its wires. Before each call
+# here the wires of the signal nets in the violations left are taken up.
+proc violation_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set in [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $in]] {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+    close $in
+  }
+  return $nets
+}
+
+set report $::env(REPORTS_DIR)/[expr {[dict size $touched] > 0 ? "eco_route2_drc.rpt" : "eco_route_drc.rpt"}]
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set nets {}
+  foreach name [violation_nets $report] {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach net $nets {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 1320 "routing again with the wires of [llength $nets] nets in violations taken up"
+  set report $::env(REPORTS_DIR)/eco_route_close${attempt}_drc.rpt
+  detailed_route -output_drc $report -verbose 1
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
