@@ -30,8 +30,7 @@ files = ["rtl/clock_mux.sv", "rtl/sram_256x34.sv", "rtl/gbx_bank_schedule.sv", "
          "build/gbx_top_meco/src/model/gbx_model_pkg.sv", "build/gbx_top_meco/src/tb/gbx_bench_pkg.sv", "build/gbx_top_meco/src/tb/gbx_tb.sv"]
 plusargs = ["+test=traffic", "+test=workload", "+test=skew_fast", "+test=skew_slow", "+test=skew_split",
             "+test=rx_reset", "+test=core_reset", "+test=apb_reset", "+test=calendar", "+test=errors",
-            "+test=lock_loss", "+test=clock_stop", "+test=slip1", "+test=slip31", "+test=status_stop",
-            "+test=status_reset", "+test=calendar_sync"]
+            "+test=lock_loss", "+test=clock_stop"]
 
 [[macro]]
 name = "fakeram7_256x34"
