@@ -29,6 +29,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 
 # Floorplan
 export PARTITION_HEIGHT   = 29.97
+# The width frozen at RTL freeze, 2,089 sites
+export PARTITION_WIDTH    = 112.806
 export UTILIZATION_TARGET = 58
 export PRE_FLOORPLAN_TCL  = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl

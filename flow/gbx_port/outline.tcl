@@ -25,6 +25,12 @@ set core_height [expr {$height - 2 * $row_height}]
 set width [expr {$cell_area / ($::env(UTILIZATION_TARGET) / 100.0) / $core_height}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 
+# The outline frozen at RTL freeze stands where it is given, so that a netlist that grew
+# since fills it a little more and the tops keep their floorplan
+if {[info exists ::env(PARTITION_WIDTH)]} {
+  set width $::env(PARTITION_WIDTH)
+}
+
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "0 $row_height $width [expr {$height - $row_height}]"
 utl::info FLW 930 [format "cell area %.1f um2, outline %.3f x %.3f um" $cell_area $width $height]
