@@ -5,7 +5,8 @@ EQUIV_RUN ?= equivalence
 EQUIV_DIR = $(realpath $(BUILD))/$(1)/$(EQUIV_RUN)
 EQUIV_BUDGET_S ?= 300
 
-# Placed partition
+# Placed partition, against the fixed sources in the 1.0 GHz top's copy
+EQUIV_RTL_gbx_port ?= $(PORT_RTL_FILES)
 EQUIV_CLOCKS_gbx_port = rx_clk core_clk
 EQUIV_RESETS_gbx_port = core_rst_n rx_rst_n
 EQUIV_CONSTANTS_gbx_port = scan_en
