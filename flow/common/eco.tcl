@@ -243,22 +243,6 @@ proc hold_slack_without {name scenes} {
   return $worst
 }
 
-# Reset pins of the partitions
-# The resets are bounded to 800 ps without clock latency, and a partition's view checks its
-# reset pins against its own clock pin, so the partition's clock latency counts on the
-# capture side at the top but not flat. On release 1.5's first 1.0 GHz layout the core reset
-# met the bound at the top and missed it flat by 11.5 ps into a partition's reset pipeline.
-# Where the level names a budget (ECO_PART_RESET_BUDGET, ps), the repair here holds the
-# resets to it at the partitions' reset pins. Sign-off's constraints stay as they are.
-if {[info exists ::env(ECO_PART_RESET_BUDGET)]} {
-  set reset_pins [get_pins -quiet {u_port*/core_rst_n u_port*/rx_rst_n}]
-  if {[llength $reset_pins] == 0} {
-    utl::error FLW 1318 "no partition reset pin for ECO_PART_RESET_BUDGET"
-  }
-  set_max_delay -ignore_clock_latency $::env(ECO_PART_RESET_BUDGET) -to $reset_pins
-  utl::info FLW 1319 "[llength $reset_pins] partition reset pins held to $::env(ECO_PART_RESET_BUDGET) ps"
-}
-
 # Round 1: timing on sign-off's extraction
 set before [cell_snapshot $block]
 remove_fillers

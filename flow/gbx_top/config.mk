@@ -86,11 +86,6 @@ export ECO_SHIFT_SDC          = $(REPO_DIR)/constraints/gbx_top.shift.sdc
 # Outputs in shift are held 30 ps past the top's own reference in the ECO, since linked with
 # the partitions the hold requirement falls 24 to 32 ps later at FF (see eco.tcl)
 export ECO_SHIFT_OUTPUT_HOLD  = 30
-# The resets reach the partitions' reset pins within 600 ps in the ECO, since the views'
-# check at those pins leaves out the partition's own clock latency under the resets' 800 ps
-# bound, and the partition takes up to 185 ps from the pin to its reset flops at SS (see
-# eco.tcl)
-export ECO_PART_RESET_BUDGET  = 600
 export SETUP_SLACK_MARGIN     = 20
 # Some hold kept in hand for what sign-off extraction adds over the flow's estimate
 export HOLD_SLACK_MARGIN      = 10
