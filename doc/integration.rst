@@ -262,6 +262,46 @@ logic take 20% to 33% more. The partitions count with their own run at 1.0 GHz, 
 share is low for this grade. The table by group is in run 028. Static IR drop is 1.79% of
 the 2.0% at the top.
 
+Release 1.5
+===========
+
+Release 1.5 fixes three faults of the port partition, which releases 1.0 to 1.4 carry in
+both grades: a slip of one frame (or 31) on one port never dropped the alignment, a status
+read after a stop of the port's rx clock could return the word of the read before, and a
+frame whose block 1 had a broken sync header but passed its CRC sent the last recognised C
+under a valid 100G CRC-16. The rules now met are in the specification, sections Frame and
+multiframe lock and 100G overhead, and in the interface specification, section Status port.
+The fixes are the patches in ``fix/``, applied after every other patch.
+
+The chip takes one of release 1.5's two tops, on the partition of the same release:
+
+==================  ===========  ================  ====================================
+Top                 Cell         ``core_clk``      Function
+==================  ===========  ================  ====================================
+``gbx_top_meco``    ``gbx_top``  1.0 ns            release 1.3's, with the fixes
+``gbx_top_fast``    ``gbx_top``  0.833 to 1.0 ns   release 1.4's, with the fixes
+==================  ===========  ================  ====================================
+
+Both keep release 1.3's ports, pins, pin order, outline, keep-out and power pins, and what
+the chip must give each grade is as in releases 1.3 and 1.4. The partition keeps its
+outline and pins and was laid out again, so its GDS, netlist, Liberty views and SPEF all
+change, and both tops were laid out again on them from the floorplan on. The 1.0 GHz top
+therefore has release 1.3's function but not its layout: its ``ALARM`` bit 6 is synthesized
+like the rest, and its spare groups are all free. Every status read now carries a tag inside
+the partition, which the register file does not see.
+
+The layouts were built and signed off by ``make signoff`` at commit 7fe56fe on the working
+build (run 029). It gave SIGNOFF PASS for ``gbx_port`` (27 passed) and
+``gbx_top_meco`` (29 passed) and SIGNOFF FAIL for ``gbx_top_fast`` (28 passed), whose clock slew
+misses on the gated clocks of two write window entries, with ``gbx_port_fast`` giving SIGNOFF PASS (27 passed). The 1.2 GHz top is
+therefore not signed off. Its ``core_clk`` skew across the hierarchy and spare reach and the
+1.0 GHz top's flat reset path (below) miss the project's own targets, and all of these stand
+in ``signoff/pending``. No clean
+rebuild, release run or hand-off of release 1.5 has been made yet. The views to use are ``build/handoff/gbx_top_meco/``
+or ``build/handoff/gbx_top_fast/`` for the top and ``build/handoff/gbx_port/`` for the
+partition, whose folder ``build/handoff/gbx_port_fast/`` holds the 1.2 GHz grade's partition
+constraints (``make handoff``).
+
 Hand-off views
 ==============
 
@@ -940,11 +980,15 @@ one of theirs, which arrives about 24 ps later at FF. The ECO stage holds the ou
 longer than the constraints ask for that reason, and flat timing meets them with 8.2 ps at
 FF. A chip that times the macro with its views sees the top's reference.
 
-In release 1.4 the worst flat setup path is the core reset from its pin into ``u_port3``'s reset
-pipeline, at +7.0 ps of the 800 ps bound at SS (run 028), against +54.2 ps in release 1.3. The
-partition's views carry no timing check at their reset pins, so the top's repair never sees
-its share of this path and only the flat check does. A top built again must run that check, or
-bound its share at the partition pins in its constraints.
+A partition's view checks its reset pins against its own clock pin. Under the resets' 800 ps
+bound, which leaves clock latency out, that counts the partition's own clock latency at the
+top but not flat, so timed with the views a top can meet the bound on a path that misses it
+flat, and the top's repair never sees the partition's share. Release 1.4's worst flat setup
+path was this one, at +7.0 ps. In release 1.5 the core reset reaches ``u_port3``'s reset
+pipeline 31.3 ps late at SS in the 1.0 GHz top and meets it with +21.4 ps in the 1.2 GHz top
+(run 029). The partition takes up to 185 ps from its reset pins to its reset flops at SS, so
+a chip that times the macro with the views should bound the resets to 600 ps at the
+partitions' reset pins, or time them flat.
 
 In release 1.4 the take count of the write windows at the full take rate (at least 95% of the
 cycles in which they may take) is made by a probe bound into the windows beside sign-off's

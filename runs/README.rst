@@ -73,6 +73,14 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 028-fast-grade-top                  gbx_top   sign-off 1.4  +65.4        0         +10.2      n/r             0    5396
 028-fast-grade-top                  gbx_top   sign-off 1.4  +65.4        0         +10.2      n/r             0    5396
 028-fast-grade-top                  gbx_port  sign-off 1.4  +40.3        0         +13.2      n/r             0    2253
+029-partition-fixes                 gbx_port  timing (17)   -173.1       -671.2    -42.0      n/r             0    n/r
+029-partition-fixes                 gbx_port  timing (17)   +119.0       0         +13.7      n/r             0    n/r
+029-partition-fixes                 gbx_top   ECO (17)      -23.5        -44.6     n/a        n/r             0    n/r
+029-partition-fixes                 gbx_top   ECO (17)      +12.9        0         +8.8       n/r             0    n/r
+029-partition-fixes                 gbx_port  sign-off 1.5  +104.1       0         +10.6      n/r             0    2265
+029-partition-fixes                 gbx_top   sign-off 1.5  +91.0        0         +9.5       n/r             0    4947
+029-partition-fixes                 gbx_top   sign-off 1.5  +24.1        0         +10.0      n/r             0    5569
+029-partition-fixes                 gbx_port  sign-off 1.5  +4.1         0         +10.6      n/r             0    2265
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -127,6 +135,13 @@ hold missed in shift only, at FF on 33 endpoints. The next row is the third layo
 final RTL, after the ECO, on the working build, and the two after it the clean rebuild of
 commit 5434268 (the same top, byte for byte, and release 1.0's partition on the grade's
 constraints).
+
+(17) Release 1.5's first partition layout, whose new status paths were not yet bounded as
+crossings (sign-off, timing groups only), the second (the same with the bounds), and the 1.2
+GHz top on the second before and after its timing ECO, which took out 27 hold buffers (the
+ECO's own figures, on sign-off's extraction before it and the router's after it). The rows
+marked sign-off 1.5 are the third partition layout, at the frozen outline, and the tops on
+it: ``gbx_top_meco`` at 1.0 GHz, ``gbx_top_fast`` and ``gbx_port_fast`` at 0.833 ns.
 
 The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
 (``signoff/gbx_top_eco.toml``), the row marked sign-off 1.2 release 1.2's

@@ -323,3 +323,186 @@ signoff/gbx_port_fast.toml --release -j 8 --out build/release_port_fast`` in the
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS gbx_port_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Release 1.5
+-----------
+
+Release 1.5's levels (run 029), from ``make signoff`` on the working build at commit 7fe56fe,
+each run with ``-j 8 --record`` into build/signoff/LEVEL, with the notes left out. No release
+run was made.
+
+gbx_port
+~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_port (block, asap7); logs in build/signoff/gbx_port
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    6 of 6 items passed, 48 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  lvs          7 of 7 items passed, 115 s
+   PASS  routing      5 of 5 items passed, 125 s
+   PASS  equiv        5 of 5 items passed, 125 s
+   PASS  electrical   13 of 13 items passed, 180 s
+   PASS  parasitics   3 of 3 items passed, 180 s
+   PASS  corners      11 of 11 items passed, 181 s
+   PASS  slack        33 of 33 items passed, 182 s
+   PASS  rtl          5 of 5 items passed, 323 s
+   PASS  bench        16 of 16 items passed, 347 s
+   PASS  crossings    11 of 11 items passed, 360 s
+   PASS  constrained  19 of 19 items passed, 547 s
+   PASS  exceptions   3 of 3 items passed, 548 s
+   PASS  clocks       16 of 16 items passed, 548 s
+   PASS  sdc          23 of 23 items passed, 549 s
+   PASS  power        4 of 4 items passed, 640 s
+   PASS  coverage     3 of 3 items passed, 658 s
+   PASS  ir           2 of 2 items passed, 758 s
+   PASS  gatesim      24 of 24 items passed, 793 s
+   PASS  drc          3 of 3 items passed, 830 s
+   PASS  mutants      2 of 2 items passed, 963 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gbx_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+gbx_top_meco
+~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_top_meco (block, asap7); logs in build/signoff/gbx_top_meco
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 41 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    6 of 6 items passed, 61 s
+   PASS  macros       11 of 11 items passed, 120 s
+   PASS  design       14 of 14 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 268 s
+   PASS  electrical   13 of 13 items passed, 282 s
+   PASS  parasitics   3 of 3 items passed, 284 s
+   PASS  slack        39 of 39 items passed, 286 s
+   PASS  corners      11 of 11 items passed, 286 s
+   PASS  crossings    8 of 8 items passed, 327 s
+   PASS  lvs          7 of 7 items passed, 474 s
+   PASS  coverage     3 of 3 items passed, 710 s
+   PASS  rtl          7 of 7 items passed, 718 s
+   PASS  routing      5 of 5 items passed, 901 s
+   PASS  bench        21 of 21 items passed, 912 s
+   PASS  constrained  19 of 19 items passed, 996 s
+   PASS  clocks       13 of 13 items passed, 996 s
+   PASS  exceptions   3 of 3 items passed, 996 s
+   PASS  sdc          28 of 28 items passed, 998 s
+   PASS  power        8 of 8 items passed, 1164 s
+   PASS  ir           2 of 2 items passed, 1350 s
+   PASS  gatesim      24 of 24 items passed, 1543 s
+   PASS  drc          3 of 3 items passed, 1694 s
+   PASS  mutants      2 of 2 items passed, 1903 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gbx_top_meco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+gbx_top_fast
+~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_top_fast (block, asap7); logs in build/signoff/gbx_top_fast
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  grid         7 of 7 items passed, 60 s
+   PASS  size         2 of 2 items passed, 98 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  structure    6 of 6 items passed, 114 s
+   PASS  frozen       4 of 4 items passed, 269 s
+   PASS  equiv        6 of 6 items passed, 341 s
+   PASS  parasitics   3 of 3 items passed, 435 s
+   FAIL  electrical   7 of 13 items passed, 437 s
+           fail slew/func/SS: 3 pins over; worst clkbuf_leaf_4__07954_/A 0.4467 ns (at most 0.32), clkbuf_leaf_1__07954_/A 0.4039 ns (at most 0.32)
+           fail slew/func/TT: 3 pins over; worst clkbuf_leaf_4__07954_/A 0.4348 ns (at most 0.32), clkbuf_leaf_1__07954_/A 0.3912 ns (at most 0.32)
+           fail slew/func/FF: 3 pins over; worst clkbuf_leaf_4__07954_/A 0.431 ns (at most 0.32), clkbuf_leaf_1__07954_/A 0.3868 ns (at most 0.32)
+           fail slew/shift/SS: 3 pins over; worst clkbuf_leaf_4__07954_/A 0.4467 ns (at most 0.32), clkbuf_leaf_1__07954_/A 0.4039 ns (at most 0.32)
+           fail slew/shift/TT: 3 pins over; worst clkbuf_leaf_4__07954_/A 0.4348 ns (at most 0.32), clkbuf_leaf_1__07954_/A 0.3912 ns (at most 0.32)
+           fail slew/shift/FF: 3 pins over; worst clkbuf_leaf_4__07954_/A 0.431 ns (at most 0.32), clkbuf_leaf_1__07954_/A 0.3868 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 451 s
+   PASS  corners      11 of 11 items passed, 458 s
+   PASS  macros       11 of 11 items passed, 476 s
+   PASS  crossings    8 of 8 items passed, 485 s
+   PASS  routing      5 of 5 items passed, 598 s
+   PASS  coverage     3 of 3 items passed, 602 s
+   PASS  lvs          7 of 7 items passed, 664 s
+   PASS  rtl          7 of 7 items passed, 792 s
+   PASS  bench        21 of 21 items passed, 1478 s
+   FAIL  clocks       11 of 13 items passed, 1491 s
+           fail slew/func/TT: 80.218 ps (at most 60), u_core.u_window2.gen_entry[0].block_q[23]$_DFF_P_/CLK; 13 of 6689 pins over
+           fail slew/shift/TT: 80.218 ps (at most 60), u_core.u_window2.gen_entry[0].block_q[23]$_DFF_P_/CLK; 13 of 6689 pins over
+   PASS  exceptions   3 of 3 items passed, 1492 s
+   PASS  constrained  19 of 19 items passed, 1492 s
+   PASS  sdc          28 of 28 items passed, 1493 s
+   PASS  power        8 of 8 items passed, 1523 s
+   PASS  ir           2 of 2 items passed, 1691 s
+   PASS  gatesim      24 of 24 items passed, 1706 s
+   PASS  drc          3 of 3 items passed, 2052 s
+   PASS  mutants      2 of 2 items passed, 2291 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gbx_top_fast (not signed off): 28 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, faults, record
+
+gbx_port_fast
+~~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_port_fast (block, asap7); logs in build/signoff/gbx_port_fast
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 32 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 61 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  equiv        5 of 5 items passed, 84 s
+   PASS  lvs          7 of 7 items passed, 129 s
+   PASS  routing      5 of 5 items passed, 130 s
+   PASS  parasitics   3 of 3 items passed, 176 s
+   PASS  electrical   13 of 13 items passed, 177 s
+   PASS  slack        33 of 33 items passed, 177 s
+   PASS  corners      11 of 11 items passed, 177 s
+   PASS  crossings    11 of 11 items passed, 187 s
+   PASS  rtl          5 of 5 items passed, 304 s
+   PASS  exceptions   3 of 3 items passed, 402 s
+   PASS  constrained  19 of 19 items passed, 402 s
+   PASS  clocks       16 of 16 items passed, 402 s
+   PASS  sdc          23 of 23 items passed, 402 s
+   PASS  power        4 of 4 items passed, 466 s
+   PASS  coverage     3 of 3 items passed, 484 s
+   PASS  bench        16 of 16 items passed, 584 s
+   PASS  ir           2 of 2 items passed, 603 s
+   PASS  gatesim      24 of 24 items passed, 662 s
+   PASS  drc          3 of 3 items passed, 726 s
+   PASS  mutants      2 of 2 items passed, 856 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gbx_port_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

@@ -1,32 +1,32 @@
 name,figure,value
 gbx_port,bench_cycles,25797
-gbx_port,cell_area_um2,2252.93
+gbx_port,cell_area_um2,2264.68
 gbx_port,core_area_um2,3319.88
 gbx_port,die_area_um2,3380.8
-gbx_port,excepted_endpoints,474
-gbx_port,exceptions,16
-gbx_port,hold_slack_ns,0.013155
+gbx_port,excepted_endpoints,482
+gbx_port,exceptions,18
+gbx_port,hold_slack_ns,0.010649
 gbx_port,max_delays_ns,0.8
 gbx_port,period_ns,1
-gbx_port,power_mw,2.15949
-gbx_port,setup_slack_ns,0.140261
-gbx_port,synth_cells,8904
-gbx_port,timed_endpoints,15513
-gbx_port,wire_length_um,66927.6
+gbx_port,power_mw,2.20027
+gbx_port,setup_slack_ns,0.104065
+gbx_port,synth_cells,8987
+gbx_port,timed_endpoints,15557
+gbx_port,wire_length_um,66788.8
 gbx_port_fast,bench_cycles,30944
-gbx_port_fast,cell_area_um2,2252.93
+gbx_port_fast,cell_area_um2,2264.68
 gbx_port_fast,core_area_um2,3319.88
 gbx_port_fast,die_area_um2,3380.8
-gbx_port_fast,excepted_endpoints,474
-gbx_port_fast,exceptions,16
-gbx_port_fast,hold_slack_ns,0.013155
+gbx_port_fast,excepted_endpoints,482
+gbx_port_fast,exceptions,18
+gbx_port_fast,hold_slack_ns,0.010649
 gbx_port_fast,max_delays_ns,0.8
 gbx_port_fast,period_ns,0.833
-gbx_port_fast,power_mw,2.25259
-gbx_port_fast,setup_slack_ns,0.040261
-gbx_port_fast,synth_cells,8904
-gbx_port_fast,timed_endpoints,15513
-gbx_port_fast,wire_length_um,66927.6
+gbx_port_fast,power_mw,2.2971
+gbx_port_fast,setup_slack_ns,0.004065
+gbx_port_fast,synth_cells,8987
+gbx_port_fast,timed_endpoints,15557
+gbx_port_fast,wire_length_um,66788.8
 gbx_top,bench_blocks_per_kcycle,3125
 gbx_top,bench_cycles,162398
 gbx_top,cell_area_um2,4838.81
@@ -59,19 +59,19 @@ gbx_top_eco,timed_endpoints,27585
 gbx_top_eco,wire_length_um,428992
 gbx_top_fast,bench_blocks_per_us,3125
 gbx_top_fast,bench_cycles,164220
-gbx_top_fast,cell_area_um2,5395.56
+gbx_top_fast,cell_area_um2,5568.8
 gbx_top_fast,core_area_um2,27960.6
 gbx_top_fast,die_area_um2,28079.1
 gbx_top_fast,excepted_endpoints,204
 gbx_top_fast,exceptions,12
-gbx_top_fast,hold_slack_ns,0.01017
+gbx_top_fast,hold_slack_ns,0.01004
 gbx_top_fast,max_delays_ns,0.8
 gbx_top_fast,period_ns,0.833
-gbx_top_fast,power_mw,80.6817
-gbx_top_fast,setup_slack_ns,0.065445
-gbx_top_fast,synth_cells,24629
+gbx_top_fast,power_mw,82.1337
+gbx_top_fast,setup_slack_ns,0.024076
+gbx_top_fast,synth_cells,24716
 gbx_top_fast,timed_endpoints,29865
-gbx_top_fast,wire_length_um,459195
+gbx_top_fast,wire_length_um,544776
 gbx_top_lp,bench_blocks_per_kcycle,3125
 gbx_top_lp,bench_cycles,162398
 gbx_top_lp,cell_area_um2,5048.31
@@ -89,16 +89,16 @@ gbx_top_lp,timed_endpoints,27601
 gbx_top_lp,wire_length_um,451312
 gbx_top_meco,bench_blocks_per_kcycle,3125
 gbx_top_meco,bench_cycles,162455
-gbx_top_meco,cell_area_um2,5048.31
+gbx_top_meco,cell_area_um2,4946.75
 gbx_top_meco,core_area_um2,27960.6
 gbx_top_meco,die_area_um2,28079.1
 gbx_top_meco,excepted_endpoints,204
 gbx_top_meco,exceptions,12
-gbx_top_meco,hold_slack_ns,0.010122
+gbx_top_meco,hold_slack_ns,0.009538
 gbx_top_meco,max_delays_ns,0.8
 gbx_top_meco,period_ns,1
-gbx_top_meco,power_mw,77.7461
-gbx_top_meco,setup_slack_ns,0.078575
-gbx_top_meco,synth_cells,23245
+gbx_top_meco,power_mw,77.6281
+gbx_top_meco,setup_slack_ns,0.09103
+gbx_top_meco,synth_cells,23259
 gbx_top_meco,timed_endpoints,27609
-gbx_top_meco,wire_length_um,451851
+gbx_top_meco,wire_length_um,461739
