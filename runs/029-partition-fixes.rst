@@ -218,8 +218,3 @@ What failed or was not checked
 * The bench's new parts were not run on the 1.2 GHz copy without the fix once folded into
   the twelve runs (they were, as runs of their own).
 * CI passed 24 of 24 steps in a clean clone of commit 7fe56fe with an empty HOME.
-
-What failed or was not checked
-------------------------------
-
-FIXME
