@@ -243,8 +243,64 @@ proc hold_slack_without {name scenes} {
   return $worst
 }
 
+# Reset drive into the partitions
+# A partition's view checks its reset pins against its own clock pin, with its clock tree's
+# latency counted into the check, while the reset's bound is taken without clock latency.
+# The top's repair therefore sees ample slack on the way from a reset input to a partition,
+# and on release 1.5's 1.0 GHz top flat timing put the core reset 31 ps late at u_port3's
+# reset pipeline: two small buffers with 125 ps edges on the top's wire, and the slow edge
+# at the partition's own input buffer. Where a level names such inputs (ECO_RESET_PORTS),
+# every buffer between the input and a partition's pin that is smaller than
+# ECO_RESET_BUFFER takes that cell; inverter pairs that the repair put in stay. The wires
+# of the resized buffers are routed again below.
+proc reset_buffers {port} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne $port} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set hop 0} {$hop < 20 && $net != "NULL"} {incr hop} {
+        if {[$net getBTerms] ne ""} {
+          break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          utl::error FLW 1321 "[$inst getName]/$port is reached from $port through a cell other than a buffer or inverter"
+        }
+        if {$driver ni $found} {
+          lappend found $driver
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # Round 1: timing on sign-off's extraction
 set before [cell_snapshot $block]
+if {[info exists ::env(ECO_RESET_PORTS)]} {
+  set strong [[ord::get_db] findMaster $::env(ECO_RESET_BUFFER)]
+  foreach port $::env(ECO_RESET_PORTS) {
+    set resized 0
+    set buffers [reset_buffers $port]
+    foreach inst $buffers {
+      if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]
+          || [[$inst getMaster] getWidth] >= [$strong getWidth]} {
+        continue
+      }
+      $inst swapMaster $strong
+      incr resized
+    }
+    utl::info FLW 1322 "$port: $resized of [llength $buffers] buffers and inverters to the partitions take $::env(ECO_RESET_BUFFER)"
+  }
+}
 remove_fillers
 global_route -start_incremental
 set removed_nets {}
@@ -322,7 +378,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 # The estimates of round 1 kept the far buffers' wires under the slew limit, while sign-off's
 # extraction put two load pins at 0.33 and 0.40 ns against 0.32 at SS. The routed layout is
 # extracted here with the router's rules, which give about 12% more capacitance than
-# sign-off's, and every driver over the limits less 10% is mended.
+# sign-off's, and every driver over the limits less 10% is mended, or less
+# ECO_ROUTED_SLEW_MARGIN percent where a level sets it.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set routed_spef $::env(ECO_RESULTS)/eco_routed.spef
 write_spef $routed_spef
@@ -332,7 +389,8 @@ foreach scene $shift_scenes {
 set before [cell_snapshot $block]
 global_route -start_incremental
 set locked [lock_placed $block]
-repair_design -slew_margin 10 -cap_margin 10
+set routed_margin [expr {[info exists ::env(ECO_ROUTED_SLEW_MARGIN)] ? $::env(ECO_ROUTED_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $routed_margin -cap_margin 10
 unlock $locked
 detailed_placement
 report_repair $shift_scenes

@@ -23,6 +23,11 @@ export SPARE_GATES  = INVx2_ASAP7_75t_R NAND2x2_ASAP7_75t_R NOR2x1_ASAP7_75t_R A
 export SPARE_FLOP   = SDFHx1_ASAP7_75t_R
 export SPARE_TIE    = TIELOx1_ASAP7_75t_R
 
+# Timing ECO
+# Buffers between the core reset input and the partitions' reset pins (see eco.tcl)
+export ECO_RESET_PORTS  = core_rst_n
+export ECO_RESET_BUFFER = BUFx12f_ASAP7_75t_L
+
 # Hooks
 export POST_GLOBAL_PLACE_TCL = $(LP_LEVEL_DIR)/after_global_place.tcl
 export PRE_CTS_TCL           = $(LP_LEVEL_DIR)/cts.tcl
