@@ -83,42 +83,151 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] > 0} {
 
 # Wide leaves
 # Flops that placement spread along the gaps between the partitions share leaves whose wires
-# run up to 60 um, and one such leaf of a BUFx8 reached 69 ps of clock slew at TT against 60.
-# A leaf whose sinks span more than CLOCK_LEAF_SPAN (40 um at the top) gets the strongest
-# clock buffer. Only nets that end on registers count as leaves: widening trunk buffers as
-# well had moved the whole tree against the partitions' pins.
-set block [ord::get_db_block]
-set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set widened 0
-foreach net [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? [$block getNets] : {}}] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+# run up to 130 um: on release 1.5's 1.2 GHz top such a leaf of a BUFx16f gave 80 ps of
+# clock slew at TT against 60. A leaf whose registers span more than CLOCK_LEAF_SPAN (40 um
+# at the top, x and y added) is split at the median of its longer side, again and again,
+# until no part spans more; each part away from the leaf buffer gets a copy of that buffer,
+# driven from the same net and placed at the part's centre, so that the registers keep the
+# same number of stages. Only nets that end on registers count as leaves: widening trunk
+# buffers as well had moved the whole tree against the partitions' pins. Where a level sets
+# CLOCK_TRUNK_SPLIT, the other nets of the trees behind clock gates are split too, into parts
+# of twice that span, since a gate's root buffer drove leaf buffers up to 130 um away; there
+# each far part gets a buffer of its own on the net, one stage more. Copies of a gate's root
+# buffer had loaded the gate's own output with long wires, and on the 1.2 GHz top 1,437
+# nets then had to cross the SRAMs' west edge on 1,285 tracks (GRT-0116).
+proc leaf_span {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Parts of at most the span, each a list of {iterm x y}
+proc leaf_parts {points limit} {
+  if {[llength $points] < 2 || [leaf_span $points] <= $limit} {
+    return [list $points]
   }
-  set driver ""
-  set trunk 0
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] isBlock] || [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set trunk 1
-    } else {
-      lassign [$iterm getAvgXY] - x y
-      lappend xs $x
-      lappend ys $y
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $limit] [leaf_parts [lrange $sorted $half end] $limit]
+}
+
+# A net behind a clock gate: buffers alone lead up from it to the gate's output
+proc behind_gate {net} {
+  for {set hop 0} {$hop < 20 && $net != "NULL"} {incr hop} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      return 0
+    }
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      return 1
+    }
+    if {![string match BUF* $name]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  if {$driver eq "" || $trunk || [llength $xs] < 2 || ![string match BUFx* [[$driver getMaster] getName]]} {
-    continue
+  return 0
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+set copies 0
+# Leaves first, then the trunks with the leaves' copies among their loads
+foreach pass {0 1} {
+  set leaves {}
+  foreach net [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? [$block getNets] : {}}] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set trunk 0
+    set block_load 0
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        set block_load 1
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        set trunk 1
+      }
+      lassign [$iterm getAvgXY] - x y
+      lappend points [list $iterm $x $y]
+    }
+    if {$driver eq "" || $block_load || [llength $points] < 2 || ![string match BUFx* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {$trunk != $pass || ($trunk && !([env_var_equals CLOCK_TRUNK_SPLIT 1] && [behind_gate $net]))} {
+      continue
+    }
+    lappend leaves [list $net $driver $points $trunk]
   }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-  if {$span > $::env(CLOCK_LEAF_SPAN) && [[$driver getMaster] getName] ne [$strong getName]} {
-    $driver swapMaster $strong
-    incr widened
+  foreach leaf $leaves {
+    lassign $leaf net driver points trunk
+    set parts [leaf_parts $points [expr {($trunk ? 2 : 1) * $::env(CLOCK_LEAF_SPAN) * $dbu}]]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    # The part nearest the leaf buffer stays on it
+    lassign [$driver getLocation] dx dy
+    set nearest 0
+    set best ""
+    set centres {}
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+      set part [lindex $parts $i]
+      set cx [expr {int(round([::tcl::mathop::+ 0 {*}[lmap point $part {lindex $point 1}]] / double([llength $part])))}]
+      set cy [expr {int(round([::tcl::mathop::+ 0 {*}[lmap point $part {lindex $point 2}]] / double([llength $part])))}]
+      lappend centres [list $cx $cy]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $i
+      }
+    }
+    set input [expr {$trunk ? $net : [[$driver findITerm A] getNet]}]
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+      if {$i == $nearest} {
+        continue
+      }
+      lassign [lindex $centres $i] cx cy
+      set name [$driver getName]_part$i
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set part_net [odb::dbNet_create $block ${name}_net]
+      $part_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $part_net
+      foreach point [lindex $parts $i] {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr split
   }
 }
-utl::info FLW 977 "$widened clock buffers on wide leaves widened to [$strong getName]"
+if {$copies > 0} {
+  global_connect
+  detailed_placement
+}
+if {[info exists ::env(CLOCK_LEAF_SPAN)]} {
+  utl::info FLW 977 "$split clock nets over $::env(CLOCK_LEAF_SPAN) um split, with $copies new buffers"
+}
 
 # Constraints again, with the port budgets against the tree's mean arrival
 set ::clock_tree_built 1
