@@ -1630,8 +1630,9 @@ Open items
 Survivors at the top
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's mutant check leaves three survivors that no port can be shown to observe under
-this specification. Each was run through all twelve runs on a copy of the RTL with the change
+The top's mutant check leaves three survivors that no port can be shown to
+observe under this specification, and two more since release 1.5 (below). Each of the three
+was run through all twelve runs on a copy of the RTL with the change
 made by hand.
 
 The reset value of the pin-cycle counter ``t`` in ``gbx_bank_schedule`` (bit 0 inverted, so
@@ -1669,6 +1670,25 @@ on the state is the same with and without the mutant, so no output of the partit
 differ, in ``test_mode`` too. This is a true equivalent that the sign-off proof did not
 finish on the full design. All twelve runs put out the same words in the same cycles with
 and without it.
+
+Since the status handshake's repair, two more survive, both in the core side of the
+handshake in ``gbx_port``. They are argued here from the RTL; neither was yet run through the
+twelve runs with the change made by hand, and no test that would catch them is written yet.
+
+``stat_req_seen`` loaded inverted. The request's tag then toggles in every core cycle while
+``stat_req`` is high, not once at its rise. An answer matches the tag in every other cycle,
+and one that first arrives in a cycle without a match is taken as stale: the request to the
+rx side is held low until the answer falls, and the rx side fetches again. Every read still
+ends with the word of its own address; only its time grows, by whole handshakes, well inside
+the 256-cycle limit. A check of a status read's time against the handshake would see it; the
+bench checks only the word and ``apb_pslverr``.
+
+``stat_req`` stuck at 0 in the tag's toggle condition, so that the tag never changes. Answers
+are then told apart by their address alone. A stale answer of the same address as the new
+read is a fetch of that address made once the rx clock ran again, so its word is that
+address's word; the bench's cut reads are followed by a read of another address, which the
+address compare still catches. A read of the same address whose answer was fetched before
+the clock stopped would return the word as it stood then.
 
 Own scripts
 -----------
