@@ -290,17 +290,23 @@ therefore has release 1.3's function but not its layout: its ``ALARM`` bit 6 is 
 like the rest, and its spare groups are all free. Every status read now carries a tag inside
 the partition, which the register file does not see.
 
-The layouts were built and signed off by ``make signoff`` at commit 7fe56fe on the working
-build (run 029). It gave SIGNOFF PASS for ``gbx_port`` (27 passed) and
-``gbx_top_meco`` (29 passed) and SIGNOFF FAIL for ``gbx_top_fast`` (28 passed), whose clock slew
-misses on the gated clocks of two write window entries, with ``gbx_port_fast`` giving SIGNOFF PASS (27 passed). The 1.2 GHz top is
-therefore not signed off. Its ``core_clk`` skew across the hierarchy and spare reach and the
-1.0 GHz top's flat reset path (below) miss the project's own targets, and all of these stand
-in ``signoff/pending``. No clean
-rebuild, release run or hand-off of release 1.5 has been made yet. The views to use are ``build/handoff/gbx_top_meco/``
-or ``build/handoff/gbx_top_fast/`` for the top and ``build/handoff/gbx_port/`` for the
-partition, whose folder ``build/handoff/gbx_port_fast/`` holds the 1.2 GHz grade's partition
-constraints (``make handoff``).
+The partition was built and signed off by ``make signoff`` at commit 7fe56fe on the working
+build (run 029): SIGNOFF PASS for ``gbx_port`` (27 passed) and, at 0.833 ns, for
+``gbx_port_fast`` (27 passed). Both tops were laid out again on it with the flow of commit
+6608336 and signed off run by run (run 030): SIGNOFF PASS for ``gbx_top_meco`` (29 passed),
+whose own checks all pass, flat timing with the core reset into the partitions included, and
+SIGNOFF OPEN for ``gbx_top_fast`` (28 passed, not signed off), whose slew on three signal
+pins and the clock skew of one port register stand in ``signoff/pending``, with two of its
+own checks (``core_clk`` skew across the hierarchy and flat hold in shift at FF). The 1.2 GHz top is therefore not signed off. No
+clean rebuild, release run or hand-off of release 1.5 has been made yet. The views to use are
+``build/handoff/gbx_top_meco/`` or ``build/handoff/gbx_top_fast/`` for the top and
+``build/handoff/gbx_port/`` for the partition, whose folder ``build/handoff/gbx_port_fast/``
+holds the 1.2 GHz grade's partition constraints (``make handoff``).
+
+Both tops hold their spare groups on legal sites from placement on, with a free spare of
+each type within 18 um of every register of the top's own logic, and the 1.2 GHz top's
+clock trees carry one buffer stage more behind the write windows' clock gates where their
+registers lie far apart.
 
 Hand-off views
 ==============
@@ -984,9 +990,10 @@ A partition's view checks its reset pins against its own clock pin. Under the re
 bound, which leaves clock latency out, that counts the partition's own clock latency at the
 top but not flat, so timed with the views a top can meet the bound on a path that misses it
 flat, and the top's repair never sees the partition's share. Release 1.4's worst flat setup
-path was this one, at +7.0 ps. In release 1.5 the core reset reaches ``u_port3``'s reset
-pipeline 31.3 ps late at SS in the 1.0 GHz top and meets it with +21.4 ps in the 1.2 GHz top
-(run 029). The partition takes up to 185 ps from its reset pins to its reset flops at SS, so
+path was this one, at +7.0 ps. In release 1.5 the top's timing ECO gives every buffer
+between ``core_rst_n`` and a partition's reset pin at least a BUFx12f, and flat timing puts
+the core reset into ``u_port3``'s reset pipeline at +101.8 ps at SS in the 1.0 GHz top and
++83.0 ps in the 1.2 GHz top (run 030). The partition takes up to 185 ps from its reset pins to its reset flops at SS, so
 a chip that times the macro with the views should bound the resets to 600 ps at the
 partitions' reset pins, or time them flat.
 

@@ -1690,6 +1690,10 @@ address's word; the bench's cut reads are followed by a read of another address,
 address compare still catches. A read of the same address whose answer was fetched before
 the clock stopped would return the word as it stood then.
 
+The 1.2 GHz top's draw leaves a third in the same repair: bit 0 of the state constant
+inverted in ``state == FETCH`` of ``gbx_status_responder``, in the logic of
+``read_address``. It is not argued yet.
+
 Own scripts
 -----------
 

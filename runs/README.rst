@@ -81,6 +81,9 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 029-partition-fixes                 gbx_top   sign-off 1.5  +91.0        0         +9.5       n/r             0    4947
 029-partition-fixes                 gbx_top   sign-off 1.5  +24.1        0         +10.0      n/r             0    5569
 029-partition-fixes                 gbx_port  sign-off 1.5  +4.1         0         +10.6      n/r             0    2265
+030-tops-clock-spares-reset         gbx_top   GRT (18)      n/r          n/r       n/r        11542, stopped  n/a  n/r
+030-tops-clock-spares-reset         gbx_top   sign-off 1.5  +90.3        0         +9.8       n/r             0    5012
+030-tops-clock-spares-reset         gbx_top   sign-off 1.5  +32.2        0         +0.1       n/r             0    5484
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -142,6 +145,12 @@ GHz top on the second before and after its timing ECO, which took out 27 hold bu
 ECO's own figures, on sign-off's extraction before it and the router's after it). The rows
 marked sign-off 1.5 are the third partition layout, at the frozen outline, and the tops on
 it: ``gbx_top_meco`` at 1.0 GHz, ``gbx_top_fast`` and ``gbx_port_fast`` at 0.833 ns.
+
+(18) Release 1.5's 1.2 GHz top with the tree builder's bound on the distance between tree
+buffers, after the repair at global route, which then stopped (GRT-0232). The rows marked
+sign-off 1.5 below it are both tops laid out again with spares on legal sites, split clock
+nets and the reset drive: ``gbx_top_meco`` at 1.0 GHz and ``gbx_top_fast`` at 0.833 ns (open
+on signal slew and one port register's clock skew).
 
 The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
 (``signoff/gbx_top_eco.toml``), the row marked sign-off 1.2 release 1.2's

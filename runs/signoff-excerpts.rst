@@ -506,3 +506,97 @@ gbx_port_fast
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS gbx_port_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Release 1.5, tops of run 030
+----------------------------
+
+Release 1.5's two tops laid out again on run 029's partition (run 030), each from a whole
+``signoff run`` with ``-j 6 --record`` on the working build at commit 6608336, with the notes
+left out and the pending rows' reasons cut from the open items. No release run was made.
+
+gbx_top_meco
+~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_top_meco (block, asap7); logs in build/signoff/gbx_top_meco
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 45 s
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  structure    6 of 6 items passed, 87 s
+   PASS  lvs          7 of 7 items passed, 545 s
+   PASS  macros       11 of 11 items passed, 575 s
+   PASS  equiv        6 of 6 items passed, 842 s
+   PASS  crossings    8 of 8 items passed, 843 s
+   PASS  routing      5 of 5 items passed, 896 s
+   PASS  parasitics   3 of 3 items passed, 967 s
+   PASS  electrical   13 of 13 items passed, 967 s
+   PASS  slack        39 of 39 items passed, 968 s
+   PASS  corners      11 of 11 items passed, 968 s
+   PASS  rtl          7 of 7 items passed, 1368 s
+   PASS  power        8 of 8 items passed, 1570 s
+   PASS  bench        21 of 21 items passed, 1573 s
+   PASS  coverage     3 of 3 items passed, 1674 s
+   PASS  ir           2 of 2 items passed, 1771 s
+   PASS  gatesim      24 of 24 items passed, 2013 s
+   PASS  constrained  19 of 19 items passed, 2051 s
+   PASS  clocks       13 of 13 items passed, 2052 s
+   PASS  exceptions   3 of 3 items passed, 2052 s
+   PASS  sdc          28 of 28 items passed, 2053 s
+   PASS  drc          3 of 3 items passed, 2422 s
+   PASS  mutants      2 of 2 items passed, 2646 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gbx_top_meco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+gbx_top_fast
+~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_top_fast (block, asap7); logs in build/signoff/gbx_top_fast
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  grid         7 of 7 items passed, 32 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    6 of 6 items passed, 54 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  frozen       4 of 4 items passed, 114 s
+   PASS  parasitics   3 of 3 items passed, 249 s
+   OPEN  electrical   11 of 13 items passed, 249 s
+           fail slew/func/SS: 3 pins over; worst _27401_/B2 0.3326 ns (at most 0.32), u_core.u_window3.gen_entry[2].block_q[18]$_DFF_P_/SI 0.3289 ns (at most 0.32)
+           fail slew/shift/SS: 3 pins over; worst _27401_/B2 0.3326 ns (at most 0.32), u_core.u_window3.gen_entry[2].block_q[18]$_DFF_P_/SI 0.3289 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 255 s
+   PASS  equiv        6 of 6 items passed, 261 s
+   PASS  corners      11 of 11 items passed, 264 s
+   PASS  lvs          7 of 7 items passed, 471 s
+   PASS  macros       11 of 11 items passed, 644 s
+   PASS  routing      5 of 5 items passed, 697 s
+   PASS  bench        21 of 21 items passed, 754 s
+   PASS  crossings    8 of 8 items passed, 766 s
+   PASS  rtl          7 of 7 items passed, 874 s
+   PASS  exceptions   3 of 3 items passed, 1248 s
+   OPEN  clocks       12 of 13 items passed, 1249 s
+           fail port_skew/func/SS/core_clk: 0.044104 ns (at most 0.04165), u_core.u_window0.gen_entry[5].word_q[3]$_DFF_P_/CLK at 0.4412, mean 0.3971; 1 of 284 port registers over
+   PASS  constrained  19 of 19 items passed, 1249 s
+   PASS  sdc          28 of 28 items passed, 1250 s
+   PASS  coverage     3 of 3 items passed, 1363 s
+   PASS  power        8 of 8 items passed, 1587 s
+   PASS  ir           2 of 2 items passed, 2002 s
+   PASS  gatesim      24 of 24 items passed, 2265 s
+   PASS  drc          3 of 3 items passed, 2405 s
+   PASS  mutants      2 of 2 items passed, 2771 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN gbx_top_fast (not signed off): 28 passed; open: clocks, electrical; not applicable: antenna, rebuilt, faults, record

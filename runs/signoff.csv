@@ -59,19 +59,19 @@ gbx_top_eco,timed_endpoints,27585
 gbx_top_eco,wire_length_um,428992
 gbx_top_fast,bench_blocks_per_us,3125
 gbx_top_fast,bench_cycles,164220
-gbx_top_fast,cell_area_um2,5568.8
+gbx_top_fast,cell_area_um2,5483.54
 gbx_top_fast,core_area_um2,27960.6
 gbx_top_fast,die_area_um2,28079.1
 gbx_top_fast,excepted_endpoints,204
 gbx_top_fast,exceptions,12
-gbx_top_fast,hold_slack_ns,0.01004
+gbx_top_fast,hold_slack_ns,0.000128
 gbx_top_fast,max_delays_ns,0.8
 gbx_top_fast,period_ns,0.833
-gbx_top_fast,power_mw,82.1337
-gbx_top_fast,setup_slack_ns,0.024076
+gbx_top_fast,power_mw,82.4952
+gbx_top_fast,setup_slack_ns,0.032246
 gbx_top_fast,synth_cells,24716
 gbx_top_fast,timed_endpoints,29865
-gbx_top_fast,wire_length_um,544776
+gbx_top_fast,wire_length_um,581696
 gbx_top_lp,bench_blocks_per_kcycle,3125
 gbx_top_lp,bench_cycles,162398
 gbx_top_lp,cell_area_um2,5048.31
@@ -89,16 +89,16 @@ gbx_top_lp,timed_endpoints,27601
 gbx_top_lp,wire_length_um,451312
 gbx_top_meco,bench_blocks_per_kcycle,3125
 gbx_top_meco,bench_cycles,162455
-gbx_top_meco,cell_area_um2,4946.75
+gbx_top_meco,cell_area_um2,5012.12
 gbx_top_meco,core_area_um2,27960.6
 gbx_top_meco,die_area_um2,28079.1
 gbx_top_meco,excepted_endpoints,204
 gbx_top_meco,exceptions,12
-gbx_top_meco,hold_slack_ns,0.009538
+gbx_top_meco,hold_slack_ns,0.009808
 gbx_top_meco,max_delays_ns,0.8
 gbx_top_meco,period_ns,1
-gbx_top_meco,power_mw,77.6281
-gbx_top_meco,setup_slack_ns,0.09103
+gbx_top_meco,power_mw,78.6091
+gbx_top_meco,setup_slack_ns,0.090268
 gbx_top_meco,synth_cells,23259
 gbx_top_meco,timed_endpoints,27609
-gbx_top_meco,wire_length_um,461739
+gbx_top_meco,wire_length_um,463686
