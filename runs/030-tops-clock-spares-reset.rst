@@ -167,4 +167,5 @@ What failed or was not checked
 * Trial layouts that were dropped: the 1.0 GHz top with the distance bound (flat setup -12.0
   ps, port registers 55 to 76 ps from the top flops, ``core_clk`` skew 102.1 ps), and the 1.2
   GHz top with copies of the gates' root buffers (global route stopped on GRT-0116).
-* CI: CIRESULT
+* CI passed 24 of 24 steps in a clean clone of commit 5e5f4b7 with an empty HOME; the commits
+  after it change the records, documents and pending rows only.
