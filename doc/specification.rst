@@ -407,19 +407,26 @@ an OMF transition but not end one. Multiframe lock is lost with frame lock, or a
 consecutive frames whose OMF is not the expected value.
 
 Until multiframe lock the frame count restarts at each OMF fall (OMF 0 after a frame with
-OMF 1). In multiframe lock the multiframe start is block 1 of frame 0 by the frame count, and
-an OMF fall moves it only when the fall comes one frame early or one frame late. A fall where
-the count expects frame 31, or where it expects frame 1, restarts the count at that block 1.
-The port's next multiframe start then does not come 256 R rows after its previous one, so
-the aligner drops alignment and the group realigns at a later multiframe. A slip of one
-frame or of 31 frames is caught this way, although it gives only single OMF errors 16
-frames apart. A fall anywhere else is an OMF error like any other, and a fall counts only
-when the frame before had its block 1.
+OMF 1). In multiframe lock the multiframe start is block 1 of frame 0 by the frame count, the
+fall belongs at frame 0 and the rise (OMF 1 after a frame with OMF 0) at frame 16, and the
+count moves only when two transitions in a row come one frame off the same way. A transition
+one frame early (where the count expects frame 31 or 15) or one frame late (frame 1 or 17)
+is marked. The next transition, 16 frames later, sets the count to its own frame, 0 or 16,
+when it comes one frame off the same way, and clears the mark otherwise. A transition counts
+only when the frame before had its block 1. A slip of one frame or of 31 frames moves every
+transition, so the count follows it at the second one after the slip, 16 to 32 frames after
+it. The port's next multiframe start then does not come 256 R rows after its previous one,
+so the aligner drops alignment there, 16 to 48 frames after the slip, and the group realigns
+at a later multiframe. Until the count follows, the port's fields numbered by frame are taken
+one frame off.
 
-A single OMF error at frame 31 or frame 0 therefore moves the multiframe start one frame, and
-the next multiframe start moves it back, so alignment drops twice and the group realigns
-after the second drop. A single OMF error at frame 1, or at any frame from 2 to 30, is only
-counted at status 0x04. Only data blocks that follow multiframe lock enter the elastic
+A single OMF error never moves the count. At frame 31, 0, 15 or 16 it puts one transition
+one frame off, and the next transition, in its place, clears the mark. With a good CRC-16 or
+with a failing one (a line bit error on the OMF, counted at status 0x01 as well) it is counted
+once at status 0x04, the multiframe start and the alignment stay, and ``ALIGN_LOSS`` does not
+count.
+
+Only data blocks that follow multiframe lock enter the elastic
 buffer. The group number, instance number, PHY map, calendars, C, CR, CA and RPF are taken
 only from frames whose CRC passed.
 
