@@ -374,33 +374,6 @@ utl::info FLW 980 "[dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
-# Round 2: slew and load on the routed wires
-# The estimates of round 1 kept the far buffers' wires under the slew limit, while sign-off's
-# extraction put two load pins at 0.33 and 0.40 ns against 0.32 at SS. The routed layout is
-# extracted here with the router's rules, which give about 12% more capacitance than
-# sign-off's, and every driver over the limits less 10% is mended, or less
-# ECO_ROUTED_SLEW_MARGIN percent where a level sets it.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set routed_spef $::env(ECO_RESULTS)/eco_routed.spef
-write_spef $routed_spef
-foreach scene $shift_scenes {
-  read_spef -corner $scene $routed_spef
-}
-set before [cell_snapshot $block]
-global_route -start_incremental
-set locked [lock_placed $block]
-set routed_margin [expr {[info exists ::env(ECO_ROUTED_SLEW_MARGIN)] ? $::env(ECO_ROUTED_SLEW_MARGIN) : 10}]
-repair_design -slew_margin $routed_margin -cap_margin 10
-unlock $locked
-detailed_placement
-report_repair $shift_scenes
-set touched [unroute_changed $block $before]
-utl::info FLW 996 "[dict size $touched] nets rerouted after the slew repair on the routed wires"
-global_route -end_incremental
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route2_drc.rpt -verbose 1
-}
-
 # Closing the route
 # On release 1.5's 1.0 GHz top the ECO's routing left five violations beside the APB pins at
 # the south edge, and a further call of the router goes on from its wires. Before each call
@@ -419,26 +392,65 @@ proc violation_nets {report} {
   return $nets
 }
 
-set report $::env(REPORTS_DIR)/[expr {[dict size $touched] > 0 ? "eco_route2_drc.rpt" : "eco_route_drc.rpt"}]
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  set nets {}
-  foreach name [violation_nets $report] {
-    set net [$block findNet $name]
-    if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend nets $net
+proc close_route {block report} {
+  set stem [file rootname $report]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set nets {}
+    foreach name [violation_nets $report] {
+      set net [$block findNet $name]
+      if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+      }
     }
+    if {[llength $nets] == 0} {
+      return
+    }
+    foreach net $nets {
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 1320 "routing again with the wires of [llength $nets] nets in violations taken up"
+    set report ${stem}_close${attempt}.rpt
+    detailed_route -output_drc $report -verbose 1
   }
-  if {[llength $nets] == 0} {
+}
+
+close_route $block $::env(REPORTS_DIR)/eco_route_drc.rpt
+
+# Round 2: slew and load on the routed wires
+# The estimates of round 1 kept the far buffers' wires under the slew limit, while sign-off's
+# extraction put two load pins at 0.33 and 0.40 ns against 0.32 at SS. The routed layout is
+# extracted here with the router's rules, which give about 12% more capacitance than
+# sign-off's, and every driver over the limits less 10% is mended, or less
+# ECO_ROUTED_SLEW_MARGIN percent where a level sets it. Each routing can move wires that were
+# checked before it: on release 1.5's 1.2 GHz top the last one took a scan net from 68 to 87 um
+# round other wires, and sign-off put its pins at 0.333 ns. So the check is made again after
+# each routing, up to three times.
+set routed_margin [expr {[info exists ::env(ECO_ROUTED_SLEW_MARGIN)] ? $::env(ECO_ROUTED_SLEW_MARGIN) : 10}]
+set routed_spef $::env(ECO_RESULTS)/eco_routed.spef
+for {set pass 1} {$pass <= 3} {incr pass} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $routed_spef
+  foreach scene $shift_scenes {
+    read_spef -corner $scene $routed_spef
+  }
+  set before [cell_snapshot $block]
+  global_route -start_incremental
+  set locked [lock_placed $block]
+  repair_design -slew_margin $routed_margin -cap_margin 10
+  unlock $locked
+  detailed_placement
+  report_repair $shift_scenes
+  set touched [unroute_changed $block $before]
+  utl::info FLW 996 "[dict size $touched] nets rerouted after the slew repair on the routed wires"
+  global_route -end_incremental
+  if {[dict size $touched] == 0} {
     break
   }
-  foreach net $nets {
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::info FLW 1320 "routing again with the wires of [llength $nets] nets in violations taken up"
-  set report $::env(REPORTS_DIR)/eco_route_close${attempt}_drc.rpt
+  set report $::env(REPORTS_DIR)/eco_route2_pass${pass}_drc.rpt
   detailed_route -output_drc $report -verbose 1
+  close_route $block $report
 }
 
 filler_placement $::env(FILL_CELLS)
