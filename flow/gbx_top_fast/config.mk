@@ -9,16 +9,16 @@ export ECO_SHIFT_SDC   = $(REPO_DIR)/constraints/gbx_top_fast.shift.sdc
 # Clock tree
 # The inputs' hold is padded before the full repair (see post_cts.tcl)
 export INPUT_HOLD_FIRST = 1
-# The gated clocks of single write window entries reach registers along two gaps between the
-# partitions, up to 140 um apart, and on release 1.5's first layout of this top one root
-# buffer of such a tree drove leaf buffers up to 130 um away (0.447 ns of slew at a leaf
-# buffer at SS, at most 0.32). Here the nets behind clock gates are split after the tree at
-# every level, not at the leaves alone (see post_cts.tcl). A bound on the distance between
-# tree buffers in the tree builder (-distance_between_buffers 40) instead added 380 buffers
-# and 70 ps of insertion, and the repair at global route then left 5,211 tracks over 115% in
-# the channel beside the SRAM pins, which stopped global routing (GRT-0232); on the 1.0 GHz
-# top the deeper tree left the partitions' port registers 55 to 76 ps before the top flops.
-export CLOCK_TRUNK_SPLIT = 1
+# Each write window entry's clock gate is copied until none of its parts spans more than
+# CLOCK_GATE_SPAN um, and every copy is an ICGx4 (see cts.tcl). Release 1.5's first two
+# layouts of this top kept one ICGx1 a gate: its registers spread over up to 260 um, and the
+# gated trees behind it came up to 170 ps after the ungated registers (core_clk skew 190.2 ps
+# across the hierarchy at SS, against 100). With the copies the tree step's estimate put every
+# register of core_clk within 83 ps, against 146 ps before.
+export PRE_CTS_TCL             = $(REPO_DIR)/flow/gbx_top_fast/cts.tcl
+export CLOCK_GATE_COPY_PATTERN = u_core.u_window*.gen_entry*.u_gate.u_icg
+export CLOCK_GATE_SPAN         = 40
+export CLOCK_GATE_MASTER       = ICGx4_ASAP7_75t_R
 
 # Timing ECO
 # Hold buffers from the tree step that sit on paths missing setup are taken out where the
