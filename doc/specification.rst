@@ -200,8 +200,15 @@ Once aligned, it drops alignment when any of these happens:
 
 The second rule counts rows, not the index modulo 480. An index check alone would pass a
 change of R by a multiple of three, since 2560 R blocks modulo 480 takes only the values 0,
-160 and 320. At the PCS pins the third rule is a lead of 480 to 500 blocks, since some
-blocks are still on their way through the partition and the write window.
+160 and 320. The third rule counts the data blocks that a port's write window has taken and
+the reader has not yet issued, and a window takes every word that its partition offers. At the
+PCS pins, in data blocks, the rule therefore acts at a lead of 481 + h1 - h2 - r, where h1 and
+h2 are the earliest and the latest port's blocks between their pins and their windows (0 to
+36: two in each of the partition's three registers, 30 in the elastic buffer and its output
+register, and two more at 1.2 GHz in the top's boundary register) and r is the latest port's
+blocks in its window not yet issued (0 to 11). That is a lead of 434 to 518 data blocks (432
+to 520 at 1.2 GHz), so a lead under 480 can drop. With both ports running, h1, h2 and r are
+each about 9, so the rule acts near 472 data blocks, about 519 blocks at the pins at R = 1.
 
 Block store
 -----------
