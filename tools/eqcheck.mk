@@ -53,6 +53,8 @@ EQUIV_RESETS_gbx_top_fast = $(EQUIV_RESETS_gbx_top_eco)
 EQUIV_CONSTANTS_gbx_top_fast = $(EQUIV_CONSTANTS_gbx_top_eco)
 EQUIV_HINTS_gbx_top_fast ?= $(BUILD)/gbx_top_fast/stages
 EQUIV_BUDGET_S_gbx_top_fast = 900
+# The tree step copies the write window entries' clock gates (flow/gbx_top_fast/cts.tcl)
+EQUIV_GATE_COPIES_gbx_top_fast = *u_gate.u_icg_part*
 
 # Release 1.5's 1.0 GHz top, built again from the floorplan, as release 1.2's
 EQUIV_TOP_gbx_top_meco = gbx_top
@@ -82,7 +84,7 @@ yaml_zeros = {$(subst :0,: 0,$(subst $(space),$(comma)$(space),$(patsubst %,%:0,
 
 # A database is read as it is, a netlist is linked on the level's LEF views first
 equiv_netlist = $(if $(filter %.odb,$(2)),EQUIV_ODB=$(2),EQUIV_LEFS="$(EQUIV_LEFS_$(1))" EQUIV_SOURCE=$(2) \
-  EQUIV_TOP=$(call equiv_top,$(1)))
+  EQUIV_TOP=$(call equiv_top,$(1))) EQUIV_GATE_COPIES='$(EQUIV_GATE_COPIES_$(1))'
 
 # Scan is compared in functional mode: the constants hold scan_en (and test_mode) low, and
 # scan_out is taken off both sides. Both start from the resets, since data registers have
@@ -131,3 +133,20 @@ $(eval $(call equiv_rules,gbx_top_lp))
 $(eval $(call equiv_rules,gbx_top_fast))
 $(eval $(call equiv_rules,gbx_top_meco))
 
+# The merge of clock gate copies on a bad input: the enable of one copy of the 1.2 GHz top's
+# final netlist moved to the test enable's net, which the merge must refuse
+GATE_COPY_CASE_DIR = $(BUILD)/gbx_top_fast/gate_copy_case
+.PHONY: gate-copy-case
+gate-copy-case: $(EQUIV_INPUT_gbx_top_fast)
+	rm -rf $(GATE_COPY_CASE_DIR)
+	mkdir -p $(GATE_COPY_CASE_DIR)
+	EQUIV_LEFS="$(EQUIV_LEFS_gbx_top_fast)" EQUIV_SOURCE=$(EQUIV_INPUT_gbx_top_fast) EQUIV_TOP=gbx_top \
+	  EQUIV_GATE_COPIES='$(EQUIV_GATE_COPIES_gbx_top_fast)' CASE_NETLIST=$(GATE_COPY_CASE_DIR)/bad.v \
+	  $(PNR_TOOL) -exit tools/gate_copy_case.tcl > $(GATE_COPY_CASE_DIR)/bad.log 2>&1
+	if EQUIV_LEFS="$(EQUIV_LEFS_gbx_top_fast)" EQUIV_SOURCE=$(GATE_COPY_CASE_DIR)/bad.v EQUIV_TOP=gbx_top \
+	  EQUIV_GATE_COPIES='$(EQUIV_GATE_COPIES_gbx_top_fast)' EQUIV_NETLIST=$(GATE_COPY_CASE_DIR)/net.v \
+	  $(PNR_TOOL) -exit tools/eqcheck_netlist.tcl > $(GATE_COPY_CASE_DIR)/netlist.log 2>&1; then \
+	  echo "gate-copy-case: the merge took a copy with another enable"; exit 1; fi
+	grep -q "ENA differs from its original" $(GATE_COPY_CASE_DIR)/netlist.log || \
+	  { echo "gate-copy-case: the merge failed for another reason, see $(GATE_COPY_CASE_DIR)/netlist.log"; exit 1; }
+	@echo "gate-copy-case: refused as expected"

@@ -18,4 +18,73 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Clock gate copies
+# A layout may copy a clock gate so that each copy clocks part of its registers. A copy of the
+# same cell whose every input comes from its original's net, through buffers and inverter
+# pairs alone, gives the same clock, so what it drives goes back on the original here and the
+# copy is dropped, which leaves the proof the gates of the RTL. A copy that differs in any of
+# that stops the check.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match BUF* $cell]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    set inner [expr {[string match INV* $cell] ? [net_driver [[$driver findITerm A] getNet]] : ""}]
+    if {$inner eq "" || ![string match INV* [[$inner getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inner findITerm A] getNet]
+  }
+  return $net
+}
+
+if {[info exists env(EQUIV_GATE_COPIES)] && $env(EQUIV_GATE_COPIES) ne ""} {
+  set merged 0
+  foreach copy [$block getInsts] {
+    if {![string match $env(EQUIV_GATE_COPIES) [$copy getName]]} {
+      continue
+    }
+    regsub {_part[0-9]+$} [$copy getName] {} name
+    set gate [$block findInst $name]
+    if {$gate eq "NULL" || [[$gate getMaster] getName] ne [[$copy getMaster] getName]} {
+      error "clock gate copy [$copy getName] has no original of its cell"
+    }
+    set output ""
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      } elseif {[$iterm isInputSignal] && [buffered_source [$iterm getNet]] ne [buffered_source [[$gate findITerm [[$iterm getMTerm] getName]] getNet]]} {
+        error "clock gate copy [$copy getName]: [[$iterm getMTerm] getName] differs from its original's"
+      }
+    }
+    set target [[$gate findITerm [[$output getMTerm] getName]] getNet]
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $target
+      }
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $net
+    incr merged
+  }
+  puts "$merged clock gate copies merged into their originals"
+}
+
 write_verilog $env(EQUIV_NETLIST)
