@@ -76,7 +76,8 @@ $(FAST_LEVEL)-layout:
 
 # Release 1.4's sign-off on that layout: the full run of the top (its frozen table reads
 # release 1.3's final top), the project's own checks on the layout at the grade's period, its
-# spares and bank enables, the equivalence of its final netlist with the patched RTL, the
+# spares and bank enables, the equivalence of its final netlist with the patched RTL (with
+# the merge of its clock gate copies and that merge's bad input), the
 # power table, the take probe and the bench's bad copies, and then the partition, which is
 # release 1.0's routed partition under the grade's configuration. The own checks run beside
 # the partition's sign-off. Each step runs even after an earlier one fails, and the target
@@ -92,6 +93,7 @@ $(FAST_LEVEL)-checks:
 	$(MAKE) $(FAST_LEVEL)-check || failed="$$failed floorplan"; \
 	$(MAKE) $(FAST_LEVEL)-spares || failed="$$failed spares"; \
 	$(MAKE) $(FAST_LEVEL)-equivalence || failed="$$failed equivalence"; \
+	$(MAKE) gate-copy-case || failed="$$failed gate-copy-case"; \
 	$(MAKE) power-groups POWER_LEVEL=$(FAST_LEVEL) || failed="$$failed power-groups"; \
 	$(MAKE) fast-take-probe fast-take-probe-case || failed="$$failed take-probe"; \
 	$(MAKE) fast-bench-cases || failed="$$failed bench-cases"; \
