@@ -419,8 +419,9 @@ fall belongs at frame 0 and the rise (OMF 1 after a frame with OMF 0) at frame 1
 count moves only when two transitions in a row come one frame off the same way. A transition
 one frame early (where the count expects frame 31 or 15) or one frame late (frame 1 or 17)
 is marked. The next transition, 16 frames later, sets the count to its own frame, 0 or 16,
-when it comes one frame off the same way, and clears the mark otherwise. A transition counts
-only when the frame before had its block 1. A slip of one frame or of 31 frames moves every
+when it comes one frame off the same way, and clears the mark otherwise. A transition after a
+frame whose block 1 was missed is taken against the last block 1 seen, and it neither marks
+nor moves the count but clears a mark. A slip of one frame or of 31 frames moves every
 transition, so the count follows it at the second one after the slip, 16 to 32 frames after
 it. The port's next multiframe start then does not come 256 R rows after its previous one,
 so the aligner drops alignment there, 16 to 48 frames after the slip, and the group realigns
@@ -1012,12 +1013,16 @@ any assertion.
        from good frames, and an inverted CRC on output 0's frame that matches a bad frame
        on port 0. Parity faults in every bank. Rx clocks 20% fast for several ring wraps at
        the full take rate, and a late port paused word by word until it is 480 blocks
-       behind and the alignment drops.
+       behind and the alignment drops. Then, at R = 1 with port 2 starting last and less
+       than a frame after port 0, one wrong OMF on port 2 at frame 31 and at frame 0, each
+       under a good CRC-16 and as a line bit error that fails it: every word is checked for
+       40 frames, the alignment stays and only port 2 counts the error.
    * - ``lock_loss``
      - Port 3 loses frame lock (five corrupted block 1s) and regains it, a one-block slip
        on port 1, skew beyond the 400-cycle limit, R changed while all ports are enabled,
-       and slips of one frame and of 31 frames on port 3. Alignment drops, retries and
-       returns, and no mispaired word is delivered after realignment.
+       and slips of one frame and of 31 frames on port 3, whose drop must come 16 to 48
+       frames after the slip. Alignment drops, retries and returns, and no mispaired word is
+       delivered after realignment.
    * - ``clock_stop``
      - Port 3 without an rx clock from power-up, a short and a long stop of ``rx_clk_1`` in
        mid-traffic, and ``core_clk`` held for 100 ns. Status reads of an unclocked port end
@@ -1503,7 +1508,10 @@ the data block count at 0x20 equal to the blocks taken.
        misses across a multiframe start, two OMF errors, a one-block slip and a third frame
        lock loss, each with the exact end of the stream and the multiframe of the relock.
        Then slips of whole frames in multiframe lock: one and 31 frames, which move the
-       multiframe start, and ten frames, which drop multiframe lock.
+       multiframe start, and ten frames, which drop multiframe lock. Then single OMF errors
+       at frames 31 and 0, under a good CRC-16 and as a line bit error that fails it, and
+       at frames 15 and 16, which keep the multiframe start (``mfs`` is checked against the
+       stream's own positions) and count once at status 0x04.
    * - ``multiframe_search``
      - R = 2. A missing block 1 with other C, RPF and group bits under a matching CRC, whose
        fields must not be taken. Then, with block 1 in either half of the word, a miss between
