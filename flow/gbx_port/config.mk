@@ -68,7 +68,12 @@ export HOLD_SLACK_MARGIN      = 15
 export SHIFT_SDC              = $(REPO_DIR)/constraints/gbx_port.shift.sdc
 
 # Routing
+# Release 1.5's second partition layout left an INVx1 from placement's repair on a scan
+# enable branch of 17 pins across 75 um: 0.2 ns on the placement estimate that the tree
+# step's repair reads, 0.497 ns at SS on sign-off's extraction. The branch is repaired once
+# more on the global route, as at the top.
 export POST_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/after_global_route.tcl
+export SCAN_ENABLE_REPAIR_AFTER_GRT = 1
 export POST_DETAIL_ROUTE_TCL  = $(COMMON_DIR)/after_detail_route.tcl
 
 # Finish
