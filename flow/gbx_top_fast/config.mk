@@ -10,12 +10,11 @@ export ECO_SHIFT_SDC   = $(REPO_DIR)/constraints/gbx_top_fast.shift.sdc
 # The inputs' hold is padded before the full repair (see post_cts.tcl)
 export INPUT_HOLD_FIRST = 1
 # Each write window entry's clock gate is copied until none of its parts spans more than
-# CLOCK_GATE_SPAN um, and every copy is an ICGx4 (see cts.tcl). Release 1.5's first two
-# layouts of this top kept one ICGx1 a gate: its registers spread over up to 260 um, and the
+# CLOCK_GATE_SPAN um, and every copy is an ICGx4 (see gbx_top_lp/gate_copies.tcl). Release
+# 1.5's first two layouts of this top kept one ICGx1 a gate: its registers spread over up to 260 um, and the
 # gated trees behind it came up to 170 ps after the ungated registers (core_clk skew 190.2 ps
 # across the hierarchy at SS, against 100). With the copies the tree step's estimate put every
 # register of core_clk within 83 ps, against 146 ps before.
-export PRE_CTS_TCL             = $(REPO_DIR)/flow/gbx_top_fast/cts.tcl
 export CLOCK_GATE_COPY_PATTERN = u_core.u_window*.gen_entry*.u_gate.u_icg
 export CLOCK_GATE_SPAN         = 40
 export CLOCK_GATE_MASTER       = ICGx4_ASAP7_75t_R

@@ -19,3 +19,8 @@ if {[llength $::bank_gate_clock_pins] != 16} {
   utl::error FLW 1206 "[expr {[llength $::bank_gate_clock_pins] / 2}] bank clock gates held back from the tree, not 8"
 }
 utl::info FLW 1207 "8 bank clock gates held back from the tree"
+
+# Write window entries' clock gates, where a level asks for copies
+if {[info exists ::env(CLOCK_GATE_COPY_PATTERN)]} {
+  source $::env(LP_LEVEL_DIR)/gate_copies.tcl
+}

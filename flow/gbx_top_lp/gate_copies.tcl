@@ -1,16 +1,14 @@
-# Clock tree set-up for the 1.2 GHz top
-source $::env(LP_LEVEL_DIR)/cts.tcl
-
 # Clock gate copies
 # Placement spreads the registers of one write window entry along the gaps between the
 # partitions and the port strip, up to 260 um (x and y added) from end to end. The tree
-# builder takes a gate as one sink and its registers as one tree, which then ran up to 130 um
-# from the gate's root buffer and came 170 ps after the registers of the ungated tree. A gate
-# whose registers span more than CLOCK_GATE_SPAN um is split here at the median of the longer
-# side until no part spans more. Each part away from the gate gets a copy of it with the same
-# inputs, at the part's centre, so that the tree builder sees short gated trees and taps each
-# copy where its own tree's delay is balanced. Gate and copies take CLOCK_GATE_MASTER, since
-# the ICGx1 of the RTL needed up to 100 ps to drive its tree's first buffer.
+# builder takes a gate as one sink and its registers as one tree, which on release 1.5's
+# 1.2 GHz top then ran up to 130 um from the gate's root buffer and came 170 ps after the
+# registers of the ungated tree. A gate whose registers span more than CLOCK_GATE_SPAN um is
+# split here at the median of the longer side until no part spans more. Each part away from
+# the gate gets a copy of it with the same inputs, at the part's centre, so that the tree
+# builder sees short gated trees and taps each copy where its own tree's delay is balanced.
+# Gate and copies take CLOCK_GATE_MASTER, since the ICGx1 of the RTL needed up to 100 ps to
+# drive its tree's first buffer.
 proc gate_span {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
