@@ -53,7 +53,7 @@ EQUIV_RESETS_gbx_top_fast = $(EQUIV_RESETS_gbx_top_eco)
 EQUIV_CONSTANTS_gbx_top_fast = $(EQUIV_CONSTANTS_gbx_top_eco)
 EQUIV_HINTS_gbx_top_fast ?= $(BUILD)/gbx_top_fast/stages
 EQUIV_BUDGET_S_gbx_top_fast = 900
-# The tree step copies the write window entries' clock gates (flow/gbx_top_fast/cts.tcl)
+# The tree step copies the write window entries' clock gates (flow/gbx_top_lp/gate_copies.tcl)
 EQUIV_GATE_COPIES_gbx_top_fast = *u_gate.u_icg_part*
 
 # Release 1.5's 1.0 GHz top, built again from the floorplan, as release 1.2's
@@ -67,6 +67,7 @@ EQUIV_RESETS_gbx_top_meco = $(EQUIV_RESETS_gbx_top_eco)
 EQUIV_CONSTANTS_gbx_top_meco = $(EQUIV_CONSTANTS_gbx_top_eco)
 EQUIV_HINTS_gbx_top_meco ?= $(BUILD)/gbx_top_meco/stages
 EQUIV_BUDGET_S_gbx_top_meco = 900
+EQUIV_GATE_COPIES_gbx_top_meco = $(EQUIV_GATE_COPIES_gbx_top_fast)
 
 # Defaults for a level that sets none of its own
 equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
