@@ -20,10 +20,10 @@ foreach bterm [$block getBTerms] {
 
 # Clock gate copies
 # A layout may copy a clock gate so that each copy clocks part of its registers. A copy of the
-# same cell whose every input comes from its original's net, through buffers and inverter
-# pairs alone, gives the same clock, so what it drives goes back on the original here and the
-# copy is dropped, which leaves the proof the gates of the RTL. A copy that differs in any of
-# that stops the check.
+# same cell each of whose inputs comes from the same net as its original's, through buffers
+# and inverters alone and with as many inversions counted mod 2, gives the same clock, so
+# what it drives goes back on the original here and the copy is dropped, which leaves the
+# proof the gates of the RTL. A copy that differs in any of that stops the check.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -33,24 +33,20 @@ proc net_driver {net} {
   return ""
 }
 
+# The net behind buffers and inverters, with the number of inversions on the way (mod 2)
 proc buffered_source {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     set driver [net_driver $net]
-    if {$driver eq ""} {
-      return $net
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] - kind]} {
+      break
     }
-    set cell [[$driver getMaster] getName]
-    if {[string match BUF* $cell]} {
-      set net [[$driver findITerm A] getNet]
-      continue
+    if {$kind eq "INV"} {
+      set inverted [expr {!$inverted}]
     }
-    set inner [expr {[string match INV* $cell] ? [net_driver [[$driver findITerm A] getNet]] : ""}]
-    if {$inner eq "" || ![string match INV* [[$inner getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inner findITerm A] getNet]
+    set net [[$driver findITerm A] getNet]
   }
-  return $net
+  return [list $net $inverted]
 }
 
 if {[info exists env(EQUIV_GATE_COPIES)] && $env(EQUIV_GATE_COPIES) ne ""} {
