@@ -269,7 +269,9 @@ Release 1.5 fixes three faults of the port partition, which releases 1.0 to 1.4 
 both grades: a slip of one frame (or 31) on one port never dropped the alignment, a status
 read after a stop of the port's rx clock could return the word of the read before, and a
 frame whose block 1 had a broken sync header but passed its CRC sent the last recognised C
-under a valid 100G CRC-16. The rules now met are in the specification, sections Frame and
+under a valid 100G CRC-16. A single OMF error at frame 31 or frame 0 leaves the multiframe
+start and the alignment as they are; only a second transition one frame off the same way
+moves a port's frame count. The rules now met are in the specification, sections Frame and
 multiframe lock and 100G overhead, and in the interface specification, section Status port.
 The fixes are the patches in ``fix/``, applied after every other patch.
 
@@ -290,23 +292,24 @@ therefore has release 1.3's function but not its layout: its ``ALARM`` bit 6 is 
 like the rest, and its spare groups are all free. Every status read now carries a tag inside
 the partition, which the register file does not see.
 
-The partition was built and signed off by ``make signoff`` at commit 7fe56fe on the working
-build (run 029): SIGNOFF PASS for ``gbx_port`` (27 passed) and, at 0.833 ns, for
-``gbx_port_fast`` (27 passed). Both tops were laid out again on it with the flow of commit
-6608336 and signed off run by run (run 030): SIGNOFF PASS for ``gbx_top_meco`` (29 passed),
-whose own checks all pass, flat timing with the core reset into the partitions included, and
-SIGNOFF OPEN for ``gbx_top_fast`` (28 passed, not signed off), whose slew on three signal
-pins and the clock skew of one port register stand in ``signoff/pending``, with two of its
-own checks (``core_clk`` skew across the hierarchy and flat hold in shift at FF). The 1.2 GHz top is therefore not signed off. No
-clean rebuild, release run or hand-off of release 1.5 has been made yet. The views to use are
-``build/handoff/gbx_top_meco/`` or ``build/handoff/gbx_top_fast/`` for the top and
-``build/handoff/gbx_port/`` for the partition, whose folder ``build/handoff/gbx_port_fast/``
-holds the 1.2 GHz grade's partition constraints (``make handoff``).
+The partition, laid out again for the marked OMF transitions, was signed off as ``gbx_port``
+(SIGNOFF PASS, 27 passed) and, at 0.833 ns, as ``gbx_port_fast`` (SIGNOFF PASS, 27 passed),
+and both tops were laid out again on it and signed off (run 031): ``gbx_top_fast`` SIGNOFF
+PASS (30 passed) and ``gbx_top_meco`` SIGNOFF PASS (29 passed). The tops' own checks pass but for the flat check of port
+register skew, which puts the window registers that take the words of ``u_port2`` and
+``u_port3`` up to 50.8 ps from them against 50 (``signoff/pending``). No clean rebuild, release run or
+hand-off of release 1.5 has been made yet. The views to use are ``build/handoff/gbx_top_meco/``
+or ``build/handoff/gbx_top_fast/`` for the top and ``build/handoff/gbx_port/`` for the
+partition, whose folder ``build/handoff/gbx_port_fast/`` holds the 1.2 GHz grade's partition
+constraints (``make handoff``).
 
 Both tops hold their spare groups on legal sites from placement on, with a free spare of
-each type within 18 um of every register of the top's own logic, and the 1.2 GHz top's
-clock trees carry one buffer stage more behind the write windows' clock gates where their
-registers lie far apart.
+each type within 19 um of every register of the top's own logic. In both, each write window
+entry's clock gate is an ICGx4 with copies of itself on the same enable, each clocking the
+entry's registers within 40 um of it (290 copies on the 1.0 GHz top, 319 on the 1.2 GHz top).
+The chip's equivalence and timing flows see them as ordinary cells; the equivalence check of
+this project merges each copy into its original after checking that both take the same
+inputs.
 
 Hand-off views
 ==============

@@ -1653,7 +1653,7 @@ Survivors at the top
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's mutant check leaves three survivors that no port can be shown to
-observe under this specification, and two more since release 1.5 (below). Each of the three
+observe under this specification, and others since release 1.5 (below). Each of the three
 was run through all twelve runs on a copy of the RTL with the change
 made by hand.
 
@@ -1715,6 +1715,18 @@ the clock stopped would return the word as it stood then.
 The 1.2 GHz top's draw leaves a third in the same repair: bit 0 of the state constant
 inverted in ``state == FETCH`` of ``gbx_status_responder``, in the logic of
 ``read_address``. It is not argued yet.
+
+The same draw leaves two in the marks of the OMF transitions, each in one port. With
+``next_frame == 5'd31`` stuck at 1 in ``step_early`` (``u_port1``), every fall in multiframe
+lock is marked early, and a slip of 31 frames whose first transition is a fall is followed
+at the next fall instead of at the rise, with one OMF error more at status 0x04. With the
+mark's value outside multiframe lock stuck at late (``u_port2``), multiframe lock starts
+with a late mark, and a single wrong OMF at frame 16 before the first rise moves the count.
+The bench's slips are on port 3 after frame 5 and its single OMF errors come later in the
+multiframe lock, so neither is reached. On a copy of the RTL with each change made in every
+port, a slip of 31 frames after frame 21 of port 3 and a wrong OMF at frame 16 of port 2 right
+after multiframe lock failed the ``lock_loss`` run (0x04 read 3 against 2, and words mispaired
+on output 1); these cases are not in the bench yet.
 
 Own scripts
 -----------

@@ -84,6 +84,13 @@ Run                                 Level     Stage         WNS (ps)     TNS (ps
 030-tops-clock-spares-reset         gbx_top   GRT (18)      n/r          n/r       n/r        11542, stopped  n/a  n/r
 030-tops-clock-spares-reset         gbx_top   sign-off 1.5  +90.3        0         +9.8       n/r             0    5012
 030-tops-clock-spares-reset         gbx_top   sign-off 1.5  +32.2        0         +0.1       n/r             0    5484
+031-omf-marks-and-gate-copies       gbx_port  sign-off      +105.8 (19)  0         +13.3      n/r             0    2275
+031-omf-marks-and-gate-copies       gbx_top   GRT (19)      n/r          n/r       n/r        6996            n/a  n/r
+031-omf-marks-and-gate-copies       gbx_top   GRT (19)      n/r          n/r       n/r        3617            n/a  n/r
+031-omf-marks-and-gate-copies       gbx_port  sign-off 1.5  +105.8       0         +13.1      n/r             0    2276
+031-omf-marks-and-gate-copies       gbx_top   sign-off 1.5  +43.6        0         +10.2      n/r             0    5379
+031-omf-marks-and-gate-copies       gbx_port  sign-off 1.5  +5.8         0         +13.1      n/r             0    2276
+031-omf-marks-and-gate-copies       gbx_top   sign-off 1.5  +79.3        0         +9.7       n/r             0    5045
 ==================================  ========  ============  ===========  ========  =========  ==============  ===  ==========
 
 (1) 1032 global-routing edges lie over the adjusted capacity by 1228 tracks in all, and every
@@ -151,6 +158,12 @@ buffers, after the repair at global route, which then stopped (GRT-0232). The ro
 sign-off 1.5 below it are both tops laid out again with spares on legal sites, split clock
 nets and the reset drive: ``gbx_top_meco`` at 1.0 GHz and ``gbx_top_fast`` at 0.833 ns (open
 on signal slew and one port register's clock skew).
+
+(19) Release 1.5's partition with the marked OMF transitions, signed off once without the
+scan enable's repair on the global route (failed on slew, 25 pins at up to 0.497 ns at SS),
+and the 1.2 GHz top's tree step from run 030's placement with the trunk split and with the
+clock gate copies (the first overflow of global routing). The rows marked sign-off 1.5 below
+them are the partition, ``gbx_top_fast``, ``gbx_port_fast`` at 0.833 ns and ``gbx_top_meco``.
 
 The row marked sign-off 1.1 is release 1.1's top, signed off in its own configuration
 (``signoff/gbx_top_eco.toml``), the row marked sign-off 1.2 release 1.2's

@@ -600,3 +600,181 @@ gbx_top_fast
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN gbx_top_fast (not signed off): 28 passed; open: clocks, electrical; not applicable: antenna, rebuilt, faults, record
+
+Release 1.5, run 031
+--------------------
+
+Release 1.5's partition with the marked OMF transitions and both tops laid out again on it
+(run 031), each from a whole run of ``signoff run`` with ``--record`` on the working build,
+one at a time: the partition's from ``make signoff`` and the 1.2 GHz grade's from ``make
+fast-signoff`` at commit a3203aa, the 1.0 GHz top's at commit 13f31db. Notes and figures
+lines are left out.
+
+gbx_port
+~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_port (block, asap7); logs in build/signoff/gbx_port
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  grid         7 of 7 items passed, 22 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    6 of 6 items passed, 49 s
+   PASS  design       14 of 14 items passed, 69 s
+   PASS  equiv        5 of 5 items passed, 84 s
+   PASS  crossings    11 of 11 items passed, 135 s
+   PASS  lvs          7 of 7 items passed, 146 s
+   PASS  rtl          5 of 5 items passed, 170 s
+   PASS  parasitics   3 of 3 items passed, 203 s
+   PASS  electrical   13 of 13 items passed, 204 s
+   PASS  corners      11 of 11 items passed, 204 s
+   PASS  slack        33 of 33 items passed, 205 s
+   PASS  routing      5 of 5 items passed, 217 s
+   PASS  bench        16 of 16 items passed, 435 s
+   PASS  exceptions   3 of 3 items passed, 564 s
+   PASS  clocks       16 of 16 items passed, 564 s
+   PASS  constrained  19 of 19 items passed, 564 s
+   PASS  sdc          23 of 23 items passed, 565 s
+   PASS  power        4 of 4 items passed, 812 s
+   PASS  gatesim      24 of 24 items passed, 946 s
+   PASS  ir           2 of 2 items passed, 963 s
+   PASS  coverage     3 of 3 items passed, 1043 s
+   PASS  drc          3 of 3 items passed, 1120 s
+   PASS  mutants      2 of 2 items passed, 1225 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gbx_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+gbx_top_fast
+~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_top_fast (block, asap7); logs in build/signoff/gbx_top_fast
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 42 s
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  structure    6 of 6 items passed, 91 s
+   PASS  design       14 of 14 items passed, 112 s
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  frozen       4 of 4 items passed, 222 s
+   PASS  parasitics   3 of 3 items passed, 392 s
+   PASS  electrical   13 of 13 items passed, 392 s
+   PASS  slack        39 of 39 items passed, 397 s
+   PASS  corners      11 of 11 items passed, 399 s
+   PASS  crossings    8 of 8 items passed, 494 s
+   PASS  lvs          7 of 7 items passed, 625 s
+   PASS  macros       11 of 11 items passed, 734 s
+   PASS  routing      5 of 5 items passed, 890 s
+   PASS  coverage     3 of 3 items passed, 1040 s
+   PASS  bench        21 of 21 items passed, 1057 s
+   PASS  rtl          7 of 7 items passed, 1176 s
+   PASS  power        8 of 8 items passed, 1681 s
+   PASS  exceptions   3 of 3 items passed, 1841 s
+   PASS  clocks       13 of 13 items passed, 1841 s
+   PASS  constrained  19 of 19 items passed, 1841 s
+   PASS  sdc          28 of 28 items passed, 1842 s
+   PASS  ir           2 of 2 items passed, 1929 s
+   PASS  gatesim      24 of 24 items passed, 2056 s
+   PASS  drc          3 of 3 items passed, 2122 s
+   PASS  mutants      2 of 2 items passed, 2406 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gbx_top_fast: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+gbx_port_fast
+~~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_port_fast (block, asap7); logs in build/signoff/gbx_port_fast
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  grid         7 of 7 items passed, 22 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    6 of 6 items passed, 47 s
+   PASS  design       14 of 14 items passed, 69 s
+   PASS  lvs          7 of 7 items passed, 107 s
+   PASS  routing      5 of 5 items passed, 108 s
+   PASS  equiv        5 of 5 items passed, 109 s
+   PASS  electrical   13 of 13 items passed, 164 s
+   PASS  parasitics   3 of 3 items passed, 164 s
+   PASS  corners      11 of 11 items passed, 164 s
+   PASS  slack        33 of 33 items passed, 165 s
+   PASS  rtl          5 of 5 items passed, 210 s
+   PASS  crossings    11 of 11 items passed, 238 s
+   PASS  exceptions   3 of 3 items passed, 369 s
+   PASS  constrained  19 of 19 items passed, 370 s
+   PASS  clocks       16 of 16 items passed, 370 s
+   PASS  sdc          23 of 23 items passed, 371 s
+   PASS  power        4 of 4 items passed, 621 s
+   PASS  bench        16 of 16 items passed, 623 s
+   PASS  coverage     3 of 3 items passed, 658 s
+   PASS  ir           2 of 2 items passed, 778 s
+   PASS  gatesim      24 of 24 items passed, 817 s
+   PASS  drc          3 of 3 items passed, 889 s
+   PASS  mutants      2 of 2 items passed, 995 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gbx_port_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+gbx_top_meco
+~~~~~~~~~~~~
+
+::
+
+   signoff 1.6d: gbx_top_meco (block, asap7); logs in build/signoff/gbx_top_meco
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  grid         7 of 7 items passed, 40 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    6 of 6 items passed, 70 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  crossings    8 of 8 items passed, 317 s
+   PASS  electrical   13 of 13 items passed, 366 s
+   PASS  parasitics   3 of 3 items passed, 369 s
+   PASS  slack        39 of 39 items passed, 377 s
+   PASS  corners      11 of 11 items passed, 382 s
+   PASS  lvs          7 of 7 items passed, 546 s
+   PASS  equiv        6 of 6 items passed, 560 s
+   PASS  macros       11 of 11 items passed, 593 s
+   PASS  routing      5 of 5 items passed, 1199 s
+   PASS  exceptions   3 of 3 items passed, 1336 s
+   PASS  constrained  19 of 19 items passed, 1337 s
+   PASS  clocks       13 of 13 items passed, 1337 s
+   PASS  sdc          28 of 28 items passed, 1338 s
+   PASS  bench        21 of 21 items passed, 1342 s
+   PASS  coverage     3 of 3 items passed, 1344 s
+   PASS  power        8 of 8 items passed, 1420 s
+   PASS  ir           2 of 2 items passed, 1507 s
+   PASS  rtl          7 of 7 items passed, 1510 s
+   PASS  gatesim      24 of 24 items passed, 1874 s
+   PASS  drc          3 of 3 items passed, 2101 s
+   PASS  mutants      2 of 2 items passed, 2302 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gbx_top_meco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+

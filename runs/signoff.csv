@@ -1,32 +1,32 @@
 name,figure,value
 gbx_port,bench_cycles,25797
-gbx_port,cell_area_um2,2264.68
+gbx_port,cell_area_um2,2275.5
 gbx_port,core_area_um2,3319.88
 gbx_port,die_area_um2,3380.8
 gbx_port,excepted_endpoints,482
 gbx_port,exceptions,18
-gbx_port,hold_slack_ns,0.010649
+gbx_port,hold_slack_ns,0.01305
 gbx_port,max_delays_ns,0.8
 gbx_port,period_ns,1
-gbx_port,power_mw,2.20027
-gbx_port,setup_slack_ns,0.104065
-gbx_port,synth_cells,8987
-gbx_port,timed_endpoints,15557
-gbx_port,wire_length_um,66788.8
+gbx_port,power_mw,2.19828
+gbx_port,setup_slack_ns,0.105823
+gbx_port,synth_cells,8989
+gbx_port,timed_endpoints,15565
+gbx_port,wire_length_um,70295.1
 gbx_port_fast,bench_cycles,30944
-gbx_port_fast,cell_area_um2,2264.68
+gbx_port_fast,cell_area_um2,2275.5
 gbx_port_fast,core_area_um2,3319.88
 gbx_port_fast,die_area_um2,3380.8
 gbx_port_fast,excepted_endpoints,482
 gbx_port_fast,exceptions,18
-gbx_port_fast,hold_slack_ns,0.010649
+gbx_port_fast,hold_slack_ns,0.01305
 gbx_port_fast,max_delays_ns,0.8
 gbx_port_fast,period_ns,0.833
-gbx_port_fast,power_mw,2.2971
-gbx_port_fast,setup_slack_ns,0.004065
-gbx_port_fast,synth_cells,8987
-gbx_port_fast,timed_endpoints,15557
-gbx_port_fast,wire_length_um,66788.8
+gbx_port_fast,power_mw,2.29315
+gbx_port_fast,setup_slack_ns,0.005823
+gbx_port_fast,synth_cells,8989
+gbx_port_fast,timed_endpoints,15565
+gbx_port_fast,wire_length_um,70295.1
 gbx_top,bench_blocks_per_kcycle,3125
 gbx_top,bench_cycles,162398
 gbx_top,cell_area_um2,4838.81
@@ -59,19 +59,19 @@ gbx_top_eco,timed_endpoints,27585
 gbx_top_eco,wire_length_um,428992
 gbx_top_fast,bench_blocks_per_us,3125
 gbx_top_fast,bench_cycles,164220
-gbx_top_fast,cell_area_um2,5483.54
+gbx_top_fast,cell_area_um2,5379.47
 gbx_top_fast,core_area_um2,27960.6
 gbx_top_fast,die_area_um2,28079.1
 gbx_top_fast,excepted_endpoints,204
 gbx_top_fast,exceptions,12
-gbx_top_fast,hold_slack_ns,0.000128
+gbx_top_fast,hold_slack_ns,0.010211
 gbx_top_fast,max_delays_ns,0.8
 gbx_top_fast,period_ns,0.833
-gbx_top_fast,power_mw,82.4952
-gbx_top_fast,setup_slack_ns,0.032246
-gbx_top_fast,synth_cells,24716
-gbx_top_fast,timed_endpoints,29865
-gbx_top_fast,wire_length_um,581696
+gbx_top_fast,power_mw,82.0152
+gbx_top_fast,setup_slack_ns,0.043647
+gbx_top_fast,synth_cells,24700
+gbx_top_fast,timed_endpoints,30503
+gbx_top_fast,wire_length_um,460209
 gbx_top_lp,bench_blocks_per_kcycle,3125
 gbx_top_lp,bench_cycles,162398
 gbx_top_lp,cell_area_um2,5048.31
@@ -89,16 +89,16 @@ gbx_top_lp,timed_endpoints,27601
 gbx_top_lp,wire_length_um,451312
 gbx_top_meco,bench_blocks_per_kcycle,3125
 gbx_top_meco,bench_cycles,162455
-gbx_top_meco,cell_area_um2,5012.12
+gbx_top_meco,cell_area_um2,5045.06
 gbx_top_meco,core_area_um2,27960.6
 gbx_top_meco,die_area_um2,28079.1
 gbx_top_meco,excepted_endpoints,204
 gbx_top_meco,exceptions,12
-gbx_top_meco,hold_slack_ns,0.009808
+gbx_top_meco,hold_slack_ns,0.00969
 gbx_top_meco,max_delays_ns,0.8
 gbx_top_meco,period_ns,1
-gbx_top_meco,power_mw,78.6091
-gbx_top_meco,setup_slack_ns,0.090268
-gbx_top_meco,synth_cells,23259
-gbx_top_meco,timed_endpoints,27609
-gbx_top_meco,wire_length_um,463686
+gbx_top_meco,power_mw,79.4662
+gbx_top_meco,setup_slack_ns,0.079347
+gbx_top_meco,synth_cells,23324
+gbx_top_meco,timed_endpoints,28189
+gbx_top_meco,wire_length_um,546672

@@ -26,13 +26,12 @@ layouts are in [gbx_top_meco.png](doc/images/gbx_top_meco.png) (1.0 GHz),
 | 1.2 | `gbx_top_lp` | a clock gate per SRAM bank and 55 spare groups, top built again | 07ef13b | SIGNOFF PASS, release run SIGNOFF PASS | [run 024](runs/024-bank-clock-gates.rst) |
 | 1.3 | `gbx_top_meco` | `ALARM` bit 6 (skew timeout), metal-only on release 1.2's spares | layout b462691, proof fc38776 | SIGNOFF PASS, release run SIGNOFF PASS | [run 025](runs/025-skew-alarm-metal-eco.rst), [run 026](runs/026-meco-equivalence-two-proofs.rst) |
 | 1.4 | `gbx_port_fast`, `gbx_top_fast` | release 1.3 at the 1.2 GHz grade: the top built again with the buffer word registered at the boundary, release 1.0's partition | layout 5434268 | SIGNOFF PASS, release run SIGNOFF PASS | [run 027](runs/027-fast-grade-measurement.rst), [run 028](runs/028-fast-grade-top.rst) |
-| 1.5 | `gbx_port`, `gbx_top_meco` (1.0 GHz), `gbx_port_fast`, `gbx_top_fast` (1.2 GHz) | three partition faults fixed (a one-frame slip, a status read after an rx clock stop, C of a frame with a broken block 1), the partition and both tops laid out again | partition 7fe56fe, tops 6608336 | `gbx_port`, `gbx_top_meco` SIGNOFF PASS; `gbx_top_fast` SIGNOFF OPEN (signal slew, port skew; listed); `gbx_port_fast` SIGNOFF PASS (27 passed) | [run 029](runs/029-partition-fixes.rst), [run 030](runs/030-tops-clock-spares-reset.rst) |
+| 1.5 | `gbx_port`, `gbx_top_meco` (1.0 GHz), `gbx_port_fast`, `gbx_top_fast` (1.2 GHz) | three partition faults fixed (a one-frame slip, a status read after an rx clock stop, C of a frame with a broken block 1), OMF transitions marked before they move a port's frame count, the partition and both tops laid out again | partition f8edd1b, tops f8edd1b (1.2 GHz) and 063d234 (1.0 GHz) | `gbx_port` SIGNOFF PASS (27), `gbx_top_meco` SIGNOFF PASS (29), `gbx_port_fast` SIGNOFF PASS (27), `gbx_top_fast` SIGNOFF PASS (30) | [run 029](runs/029-partition-fixes.rst), [run 030](runs/030-tops-clock-spares-reset.rst), [run 031](runs/031-omf-marks-and-gate-copies.rst) |
 
 Releases 1.1 to 1.5 are patches applied to a copy of release 1.0's sources, each after those
 of the releases before it (`fix/` holds release 1.5's), and each of their tops takes release
 1.0's place on the chip. Releases 1.0 to 1.4 carry three faults of the partition that release
-1.5 fixes, so the chip takes release 1.5: `gbx_top_meco` at 1.0 GHz or, once it is signed
-off, `gbx_top_fast` at 1.2 GHz, on the partition `gbx_port` (signed off at the faster grade as `gbx_port_fast`). The
+1.5 fixes, so the chip takes release 1.5: `gbx_top_meco` at 1.0 GHz or `gbx_top_fast` at 1.2 GHz, on the partition `gbx_port` (signed off at the faster grade as `gbx_port_fast`). The
 1.0 GHz top has release 1.3's function, laid out again from the floorplan in place of release
 1.3's wiring change on release 1.2's spares, and the 1.2 GHz top release 1.4's. `make signoff`
 builds and signs off release 1.5 alone. Releases 1.0 to 1.4, with release 1.1's functional
@@ -41,52 +40,50 @@ ECO and release 1.3's wiring change, whose scripts and patches stay in the tree,
 a rebuild with the digests in `runs/`. The chip's side of each release is described in the
 [integration notes](doc/integration.rst), one section a release.
 
-Release 1.5's partition was built and signed off by `make signoff` on the working build at
-commit 7fe56fe (run 029): SIGNOFF PASS for `gbx_port` (27 passed) and, at 0.833 ns, for
-`gbx_port_fast` (27 passed). Both tops were then laid out again on it with the flow of commit
-6608336 (run 030: spare groups on legal sites, wide clock nets split after the tree, the core
-reset's buffers to the partitions strengthened by the timing ECO) and signed off run by run:
-SIGNOFF PASS for `gbx_top_meco` (29 passed), with every own check passing, and SIGNOFF OPEN
-for `gbx_top_fast` (28 passed, not signed off), whose slew on three signal pins (0.333 ns against 0.32 ns at
-SS, on long nets from window registers' outputs) and the clock skew of one port register
-(44.1 ps against 41.65 ps) stand in `signoff/pending`, with two of its own checks (`core_clk` skew
-across the hierarchy, 190.2 ps against 100 ps, and flat hold in shift at FF, -0.8 ps). The 1.2 GHz top is therefore not
-signed off. No clean rebuild, release run or hand-off of release 1.5 has been made yet.
+Release 1.5 was built from the netlists up on the working build and signed off run by run
+(run 031): the partition laid out at commit f8edd1b and signed off as `gbx_port` (SIGNOFF
+PASS, 27 passed) and, at 0.833 ns, as `gbx_port_fast` (SIGNOFF PASS, 27 passed); the 1.2 GHz
+top laid out on it at commit f8edd1b and signed off as `gbx_top_fast` (SIGNOFF PASS, 30
+passed); the 1.0 GHz top laid out at commit 063d234 and signed off as `gbx_top_meco`
+(SIGNOFF PASS, 29 passed). Both tops copy the write window entries' clock gates before the clock
+tree, so that their gated trees stay short. The tops' own checks pass but for one item each: the flat check of port register skew puts the window registers that take the words of `u_port2` and `u_port3` 50.7 and 50.8 ps from them at FF on the 1.0 GHz top and 50.2 ps at SS on the 1.2 GHz top, against 50 ps (`signoff/pending`). The
+layouts were built on the working build, with stages that an earlier run had left in place
+where their inputs had not changed, not in a clean clone, and no release run (`signoff run
+--release`) or hand-off of release 1.5 has been made yet.
 What the sign-off does not cover (the sample of DRC windows at the
 top, the SRAMs' typical-only view) is listed in the integration notes under Known limits.
 
 ## Targets and results
 
 Figures of release 1.5 come from whole sign-off runs on the working build, recorded in
-`runs/signoff.csv`: the partition's from `make signoff` at commit 7fe56fe (run 029), the tops'
-from their runs at commit 6608336 (run 030), and from the project's own checks on the same
-layouts and sign-off's extraction (`make gbx_top_meco-checks` and `make gbx_top_fast-checks`,
-which run `make -f tools/checks.mk checks` on each top). The partition's column holds its
+`runs/signoff.csv` (run 031), and from the project's own checks on the same layouts and
+sign-off's extraction (`make gbx_top_meco-checks` and `make gbx_top_fast-checks`, which run
+`make -f tools/checks.mk checks` on each top). The partition's column holds its
 figures at 1.0 GHz and, where a second figure is given, as `gbx_port_fast` at 0.833 ns.
 Figures of releases 1.0 to 1.4 are in their run records and in this file at commit f1c1f3d.
 
 | Target | Limit | Partition | Top, 1.0 GHz | Top, 1.2 GHz | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict, whole run | SIGNOFF PASS | PASS (27 passed); `gbx_port_fast` SIGNOFF PASS (27 passed) | PASS (29 passed) | OPEN (28 passed), not signed off: slew on 3 signal pins, one port register's clock skew (`signoff/pending`) | sign-off |
-| Setup slack, every mode and corner | 0 or more | +0.104 ns; +0.004 ns at 0.833 ns | +0.090 ns | +0.032 ns | sign-off |
-| Hold slack, every mode and corner | 0 or more | +0.011 ns; +0.011 ns at 0.833 ns | +0.010 ns | +0.000 ns (0.1 ps) | sign-off |
+| Sign-off verdict, whole run | SIGNOFF PASS | PASS (27 passed); `gbx_port_fast` SIGNOFF PASS (27 passed) | PASS (29 passed) | PASS (30 passed) | sign-off |
+| Setup slack, every mode and corner | 0 or more | +0.106 ns; +0.006 ns at 0.833 ns | +0.079 ns | +0.044 ns | sign-off |
+| Hold slack, every mode and corner | 0 or more | +0.013 ns; +0.013 ns at 0.833 ns | +0.010 ns | +0.010 ns | sign-off |
 | Throughput | 3125 blocks per 1000 core cycles (per us of core time at 1.2 GHz) | | 3125 | 3125 blocks per us | bench, workload run |
 | Sustained skew test | 300 ns at ±100 ppm, under 50,000 cycles, no lost block | | passed | passed | bench, skew runs |
-| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 11 ps, 192 ps | 45 ps, 366 ps | 227 ps, 407 ps (the window entries' gated trees; see the next row) | sign-off |
-| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 45.4 ps, 420.4 ps (SS); rx trees 11.4 ps, 259 to 271 ps | 190.2 ps, 575.2 ps (SS), missed, latest sink behind the clock gate of `u_window2` entry 6 (`signoff/pending`); rx trees 11.4 ps | own check |
-| Flat timing, func and shift, SS, TT and FF | met | | met at SS and FF (the core reset into `u_port3` +101.8 ps at SS) | hold missed in shift at FF by 0.8 ps (`signoff/pending`); every other path, mode and corner met (the core reset into `u_port3` +83.0 ps at SS) | own check |
-| Test clock gap between a partition's clock pins (shift) | 40 ps | | -11.7 to +13.8 ps (SS), +3.7 to +15.6 ps (FF) | -18.1 to +24.7 ps (SS), -0.1 to +24.2 ps (FF) | own check |
-| Static IR drop | 1.0% partition, 2.0% top | 0.11% | 1.37% | 1.59% | sign-off |
-| Power, workload | 84 mW at 1.0 GHz | 2.20 mW | 78.6 mW (estimate) | 82.5 mW (no goal, estimate) | sign-off |
+| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 14 ps, 196 ps | 84 ps, 370 ps (sign-off's figure; the port registers' skew is 28.2 ps against 50 at SS) | 107 ps, 373 ps (sign-off's figure; the checked skew is the port registers', 33.2 ps against 41.65 at SS) | sign-off |
+| core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 91.0 ps, 461.6 ps (SS; 73.7 ps FF), latest sink behind a copy of `u_window2` entry 7's clock gate; rx trees 13.8 ps, 268 ps | 96.2 ps, 445.1 ps (SS; 76.6 ps TT, 64.5 ps FF), latest sink behind a copy of `u_window3` entry 7's clock gate; rx trees 13.8 ps, 281 ps | own check |
+| Flat timing, func and shift, SS, TT and FF | met | | every path met (setup +77.8 ps at SS, hold +10.6 ps at FF; the core reset into `u_port3` +122.5 ps at SS); port register skew of `u_port2` and `u_port3` 50.7 and 50.8 ps against 50 at FF, missed (`signoff/pending`) | every path met (setup +43.1 ps at SS, hold +10.2 ps at FF; the core reset into `u_port3` +161.6 ps at SS); port register skew of `u_port2` and `u_port3` 50.2 ps against 50 at SS, missed (`signoff/pending`) | own check |
+| Test clock gap between a partition's clock pins (shift) | 40 ps | | -18.8 to +20.8 ps (SS), -2.2 to +22.4 ps (FF) | -5.4 to +16.5 ps (SS), +9.9 to +21.7 ps (FF) | own check |
+| Static IR drop | 1.0% partition, 2.0% top | 0.13% | 1.24% | 1.66% | sign-off |
+| Power, workload | 84 mW at 1.0 GHz | 2.20 mW | 79.5 mW (estimate) | 82.0 mW (no goal, estimate) | sign-off |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off |
-| SLVT share | 35% of cells at most | 0.1% | 2.2% | 7.1% | own check |
+| SLVT share | 35% of cells at most | 0.3% | 3.6% | 3.5% | own check |
 | Scan shift through 25 chains, four-state reset | pass | | pass (25 chains), pass (with an ALARM read) | pass, pass | own check |
-| Spares: a free cell of each type within reach of every register | 30 um | | 17.9 um | 17.1 um | own check |
+| Spares: a free cell of each type within reach of every register | 30 um | | 15.9 um | 18.5 um | own check |
 | Die | 3,384 um2 and 28,084 um2 (outline at RTL freeze) | 112.8 x 30.0 um, 3,381 um2 | 219.4 x 128.0 um, 28,079 um2 | the same outline | sign-off |
 | Frozen check | ports, pins, pin order and outline of the 1.0 GHz top | | | kept | sign-off |
-| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,987 | 23,259 | 24,716 | sign-off |
+| Cells at synthesis | planned 19,000 a partition, 17,000 top | 8,989 | 23,324 | 24,700 | sign-off |
 | Coverage, lines and branches | 90% each | 100%, 100% (own bench) | 99.7%, 99.3% | 99.5%, 99.0% | sign-off |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28, 20 (own bench) | 29, 17 | 27, 16 | sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28, 20 (own bench) | 29, 15 | 27, 14 | sign-off |
 
 The locked `cells` setting is the size check's ceiling (1.5 times it), set at twice the
 requirements' estimates, and the synthesized sizes are compared with the requirements' 19,000
