@@ -1698,23 +1698,33 @@ handshake in ``gbx_port``. They are argued here from the RTL; neither was yet ru
 twelve runs with the change made by hand, and no test that would catch them is written yet.
 
 ``stat_req_seen`` loaded inverted. The request's tag then toggles in every core cycle while
-``stat_req`` is high, not once at its rise. An answer matches the tag in every other cycle,
-and one that first arrives in a cycle without a match is taken as stale: the request to the
-rx side is held low until the answer falls, and the rx side fetches again. Every read still
-ends with the word of its own address; only its time grows, by whole handshakes, well inside
-the 256-cycle limit. A check of a status read's time against the handshake would see it; the
-bench checks only the word and ``apb_pslverr``.
+``stat_req`` is high, not once at its rise. An answer that first arrives in a cycle without a
+match sets the stale flag, but ``stat_ack`` does not read that flag and rises one cycle later
+with the same word, so a read with the rx clock running takes at most one core cycle more
+(19 to 21 core cycles against 18 to 20, with the same 5 APB cycles of access phase, on a copy
+of the RTL with the change made by hand). A bound on the read's time that holds at every phase
+of the rx clock leaves the acknowledge up to 22.8 ns after the request, and the mutant's worst
+case, about 23.8 ns, ends on the same APB edge, so no such bound can tell them apart. After a
+cut read it takes a stale answer of the same address as the next mutant does.
 
 ``stat_req`` stuck at 0 in the tag's toggle condition, so that the tag never changes. Answers
-are then told apart by their address alone. A stale answer of the same address as the new
-read is a fetch of that address made once the rx clock ran again, so its word is that
-address's word; the bench's cut reads are followed by a read of another address, which the
-address compare still catches. A read of the same address whose answer was fetched before
-the clock stopped would return the word as it stood then.
+are then told apart by their address alone, so the two differ only when an answer fetched for
+an earlier request of the same address is seen during a new one, which needs a read cut while
+``rx_clk`` stands after the rx side has taken the address and before it answers. With the
+FETCH state pending at the stop, the answer is the word as it stood during the stop, which a
+design that fetches on the first edge after the restart would also return; with SETTLE
+pending it is one rx edge older, one or two blocks of status 0x20. Seen from the APB pins a
+read's capture edge is known only to within its handshake, more than ten rx cycles, so no
+check written from this specification can see that edge.
 
 The 1.2 GHz top's draw leaves a third in the same repair: bit 0 of the state constant
-inverted in ``state == FETCH`` of ``gbx_status_responder``, in the logic of
-``read_address``. It is not argued yet.
+inverted in ``state == FETCH`` of ``gbx_status_responder``, in the logic of ``read_address``.
+The read address and tag are then loaded in IDLE and lag one request, so nearly every read
+first gets an answer that does not match and needs a second handshake (41 to 46 core cycles
+on a copy with the change made by hand). A check that a read with a steady rx clock ends
+within 6 APB cycles of access phase, derived from the handshake's steps as at most 10 core
+cycles plus 6 rx cycles from the access's arrival, failed eleven of the twelve runs on that
+copy and passed all twelve on the RTL; it is not in the bench yet.
 
 The same draw leaves two in the marks of the OMF transitions, each in one port. With
 ``next_frame == 5'd31`` stuck at 1 in ``step_early`` (``u_port1``), every fall in multiframe
