@@ -1694,8 +1694,8 @@ finish on the full design. All twelve runs put out the same words in the same cy
 and without it.
 
 Since the status handshake's repair, two more survive, both in the core side of the
-handshake in ``gbx_port``. They are argued here from the RTL; neither was yet run through the
-twelve runs with the change made by hand, and no test that would catch them is written yet.
+handshake in ``gbx_port``. Each was run through the twelve runs in both simulators on a copy
+of the RTL with the change made by hand, and every run passed.
 
 ``stat_req_seen`` loaded inverted. The request's tag then toggles in every core cycle while
 ``stat_req`` is high, not once at its rise. An answer that first arrives in a cycle without a
