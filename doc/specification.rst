@@ -1695,7 +1695,11 @@ and without it.
 
 Since the status handshake's repair, two more survive, both in the core side of the
 handshake in ``gbx_port``. Each was run through the twelve runs in both simulators on a copy
-of the RTL with the change made by hand, and every run passed.
+of the RTL with the change made by hand. Every run passed but ``clock_stop`` with the first,
+where the lock loss expected at status 0x02 after the stop of ``rx_clk_0`` did not come: the
+run's timeline moves by a multiframe, and the stop then skips 3,606 blocks instead of 3,602
+and leaves port 0 in frame lock. That expectation rests on the timeline, not on the
+handshake, and is a weakness of the bench.
 
 ``stat_req_seen`` loaded inverted. The request's tag then toggles in every core cycle while
 ``stat_req`` is high, not once at its rise. An answer that first arrives in a cycle without a
