@@ -69,7 +69,7 @@ Figures of releases 1.0 to 1.4 are in their run records and in this file at comm
 | Hold slack, every mode and corner | 0 or more | +0.013 ns; +0.013 ns at 0.833 ns | +0.010 ns | +0.010 ns | sign-off |
 | Throughput | 3125 blocks per 1000 core cycles (per us of core time at 1.2 GHz) | | 3125 | 3125 blocks per us | bench, workload run |
 | Sustained skew test | 300 ns at ±100 ppm, under 50,000 cycles, no lost block | | passed | passed | bench, skew runs |
-| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 14 ps, 196 ps | 84 ps, 370 ps (sign-off's figure; the port registers' skew is 28.2 ps against 50 at SS) | 107 ps, 373 ps (sign-off's figure; the checked skew is the port registers', 33.2 ps against 41.65 at SS) | sign-off |
+| Clock skew, insertion (own level) | 80 ps and 100 ps, 350 ps and 600 ps | 14 ps, 196 ps | 84 ps, 370 ps (sign-off's figure; the port registers' skew is 28.2 ps against 50 at SS) | 107 ps, 373 ps (sign-off's figure, over the 100 ps asked; what sign-off checks is the port registers' skew, 33.2 ps against 41.65 at SS, and the own check across the hierarchy below is 96.2 ps) | sign-off |
 | core_clk across the hierarchy | 100 ps skew, 600 ps insertion | | 91.0 ps, 461.6 ps (SS; 73.7 ps FF), latest sink behind a copy of `u_window2` entry 7's clock gate; rx trees 13.8 ps, 268 ps | 96.2 ps, 445.1 ps (SS; 76.6 ps TT, 64.5 ps FF), latest sink behind a copy of `u_window3` entry 7's clock gate; rx trees 13.8 ps, 281 ps | own check |
 | Flat timing, func and shift, SS, TT and FF | met | | every path met (setup +77.8 ps at SS, hold +10.6 ps at FF; the core reset into `u_port3` +122.5 ps at SS); port register skew of `u_port2` and `u_port3` 50.7 and 50.8 ps against 50 at FF, missed (`signoff/pending`) | every path met (setup +43.1 ps at SS, hold +10.2 ps at FF; the core reset into `u_port3` +161.6 ps at SS); port register skew of `u_port2` and `u_port3` 50.2 ps against 50 at SS, missed (`signoff/pending`) | own check |
 | Test clock gap between a partition's clock pins (shift) | 40 ps | | -18.8 to +20.8 ps (SS), -2.2 to +22.4 ps (FF) | -5.4 to +16.5 ps (SS), +9.9 to +21.7 ps (FF) | own check |
