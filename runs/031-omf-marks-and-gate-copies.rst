@@ -160,6 +160,10 @@ registers of ``u_window2`` and ``u_window3`` entry 6 that take the words of ``u_
 stands in ``signoff/pending``. Its clock slew at register pins at TT, 59.8 ps against 60, has
 almost no margin left.
 
+The continuous integration script (``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, in
+a fresh clone) passed 24 of 24 steps at commit 09495fe, the last commit before this record's
+changes to documents alone.
+
 Not done
 --------
 
